@@ -1,0 +1,47 @@
+# ==============================================================================
+# lane.limits.toml    Specification limits of the lane partition
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 44000
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# The first entry that matches a clock binds, so every entry names its mode.
+# In shift mode scan_clk is created on both clock ports.
+
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.8911
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name           = ["tx_clk"]
+modes          = ["func"]
+period_ns      = 2.495
+uncertainty_ns = [0.008, 0.0748]
+
+# ------------------------------------------------------------------------------
+# Power and routing
+# ------------------------------------------------------------------------------
+# Static IR drop of 3% per rail is shared as 2.0% at the top and 1.0% here,
+# and is judged at the slow corner like the other targets.
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+corner = "SS"
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
