@@ -1,0 +1,137 @@
+==========================
+sunlight-inj Design Review
+==========================
+
+The architecture of the injector was reviewed before any design work by
+working concrete cases through it: slot schedules, resets in each cycle of a
+transfer, clock ratios, configuration changes and the area and timing budgets.
+Only faults that could be shown with a failing case were kept.  Findings R1
+to R9 came from the first review.  The corrected architecture was then
+reviewed again, and findings C1 to C4 come from that second review.  The
+architecture was fixed as stated in each row, and the fixes are part of
+*sunlight-inj Specification* and *sunlight-inj Interface*.
+
+1. Findings
+===========
+
+Each finding is listed below with its failing case, its severity, the fix and
+the testbench run or check that covers it.  A run is named by its plusarg, and
+the runs are described in *sunlight-inj Specification*, section 13.
+
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| No. | Severity | Failing case                                 | Fix                                    | Covered by            |
++=====+==========+==============================================+========================================+=======================+
+| R1  | serious  | A BX reset at slot 10 makes link 0 commit    | The transmit side does not queue. A    | +test=bx_reset_slots, |
+|     |          | its next frame 9.8 ns after the last one, so | frame that would wait too long is      | +test=tx_slow         |
+|     |          | that frame waits behind the one on the wire  | dropped whole and counted, so the      |                       |
+|     |          | and its header leaves 35 to 45 ns after its  | latency after a restart is set by the  |                       |
+|     |          | read slot. A transmit frame is only 0.62 ps  | pipeline and the synchronizer phase    |                       |
+|     |          | shorter than a crossing, so the excess       | alone. C1 corrects the wait that is    |                       |
+|     |          | drains over about 24,000 crossings, and the  | allowed.                               |                       |
+|     |          | latency depends on the slot of the reset.    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R2  | serious  | A core reset clears the FIFO write pointer   | Neither side restarts until both sides | +test=reset_core,     |
+|     |          | from 2 to 0 (Gray 011 to 000), two bits at   | report their pointers clear. C2        | +test=reset_tx,       |
+|     |          | once. The transmit synchronizer can capture  | replaces the clearing method.          | +test=reset_min       |
+|     |          | 010, see one frame and send an old frame     |                                        |                       |
+|     |          | again with a fresh header and a good CRC.    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R3  | serious  | A transmit reset alone returns lane 3's word | After any reset every copy equals the  | +test=reset_core,     |
+|     |          | delay from 10 to 0 while APB still reads 10, | APB registers. The end of a core or    | +test=reset_tx,       |
+|     |          | so lane 3 runs out of step with the other    | transmit reset makes the APB side send | +test=reset_apb       |
+|     |          | lanes. A core reset alone does the same to   | that domain's configuration again, and |                       |
+|     |          | the window start and the offsets.            | the domain does not play until it is   |                       |
+|     |          |                                              | loaded.                                |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R4  | moderate | With the delay line after the encoder, a     | The delay line holds 64-bit words and  | +test=delay_change    |
+|     |          | change from 3 to 2 words at a frame boundary | their K flags ahead of the encoder. A  |                       |
+|     |          | skips the next header, and a change from 2   | change applies at an output frame      |                       |
+|     |          | to 3 repeats a trailer that was encoded for  | boundary. An increase inserts idle     |                       |
+|     |          | the other running disparity.                 | words, and a decrease replaces every   |                       |
+|     |          |                                              | frame that it cuts with idle words and |                       |
+|     |          |                                              | counts it.                             |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R5  | moderate | With a BX preset of 10, a BX reset loads 10  | One value serves both. A BX reset      | +test=orbit           |
+|     |          | while the orbit check expects 0, so every    | loads BX_PRESET, and the orbit marker  |                       |
+|     |          | later marker counts a slip and realigns the  | is expected at BX_PRESET and loads it  |                       |
+|     |          | counters.                                    | on a slip.                             |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R6  | moderate | Link 2 plays row 100 while it is reloaded.   | The two halves of a pair are written   | +test=reload          |
+|     |          | The new first half is written in slot 6 and  | in consecutive write slots of one      |                       |
+|     |          | the second half waits on ld_valid until slot | group, with no read between them. A    |                       |
+|     |          | 11, so the reads at slots 7 and 9 send a new | half without a partner is written      |                       |
+|     |          | first half with an old second half, a good   | alone and counted, and its outcome is  |                       |
+|     |          | CRC and no flag.                             | specified.                             |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R7  | moderate | An APB write of window start 1000 raises its | A held word never changes while its    | +test=apb_cut,        |
+|     |          | request, and presetn asserts 1 ns later      | request is up, presetn included. The   | +test=reset_apb       |
+|     |          | while the core synchronizer holds the        | cut transfer completes with the        |                       |
+|     |          | request. The core copy takes 0 or a mix of   | written value, and the reset values    |                       |
+|     |          | bits.                                        | follow.                                |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R8  | moderate | The unit estimates sum to about 15,200 cells | The sums are stated. The depth is set  | Run record of the     |
+|     |          | per lane at depth 10 and 16,500 at depth 16, | after the first synthesis, the lane    | first lane synthesis  |
+|     |          | against 22,000, while the lane footprint was | footprint is sized from the first      | at depths 10 and 16,  |
+|     |          | sized for 22,000. The lane would then be 41  | placed area at 58% and the outline     | and the floorplan     |
+|     |          | to 45% utilized against 58%.                 | follows. If the lane is still off, the | check of lane         |
+|     |          |                                              | planned size is corrected. No logic is | utilization           |
+|     |          |                                              | added to reach a size.                 |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| R9  | minor    | The loop registers are clocked 35 ps early   | The flow repairs hold in shift mode,   | Sign-off hold check   |
+|     |          | at FF. A scan hop from one of them to an     | and the loop registers sit at the end  | in shift mode at FF   |
+|     |          | ordinary register has about 37 ps of clock   | of their chains.                       | on the stitched top   |
+|     |          | to Q, short of the 35 ps offset plus 8 ps of |                                        |                       |
+|     |          | hold uncertainty.                            |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| C1  | serious  | The R1 rule drops a frame that cannot start  | A frame may wait one word in steady    | +test=jitter,         |
+|     |          | on the word after it becomes visible. With   | state and is dropped at a wait of two. | +test=workload        |
+|     |          | tx_clk at exactly ten times the bunch clock  | After a restart, a transmit reset or a |                       |
+|     |          | and 20 ps of jitter, visibility moves across | FIFO clear the lane resynchronizes,    |                       |
+|     |          | a word edge from one crossing to the next. A | dropping frames until one starts with  |                       |
+|     |          | frame that becomes visible one word earlier  | no wait.                               |                       |
+|     |          | than the last must then wait one word, and   |                                        |                       |
+|     |          | is dropped, so lanes lose frames in steady   |                                        |                       |
+|     |          | state and miss 512 bits per crossing.        |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| C2  | serious  | The R2 fix clears the other side's pointer   | Each side clears only its own pointer  | +test=reset_core,     |
+|     |          | asynchronously. A transmit reset then clears | under its own synchronized reset. The  | +test=reset_tx,       |
+|     |          | the core side's write pointer while the core | sides exchange a four-phase clear      | +test=reset_min       |
+|     |          | side runs, and releases it out of step with  | request and acknowledge through        |                       |
+|     |          | core_clk. In the cycle of release some       | synchronizers, and a side runs only    |                       |
+|     |          | pointer bits can take the next count while   | when it sees no request from the other |                       |
+|     |          | others stay 0, and the transmit side sends   | side, so no pointer is cleared under a |                       |
+|     |          | an entry that was never committed, with a    | running side.                          |                       |
+|     |          | good CRC.                                    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| C3  | moderate | A pair is written in write slots 5 and 6 of  | A pair is started only if no restart   | +test=reload          |
+|     |          | a group, and a BX reset takes effect between | takes effect before its second write.  |                       |
+|     |          | the two writes. The restarted schedule reads | A restart is known four edges before   |                       |
+|     |          | that link's row before the second write and  | the first slot that it changes, and a  |                       |
+|     |          | sends a new first half with an old second    | pair that it would cut waits for the   |                       |
+|     |          | half.                                        | first pair of write slots after it.    |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| C4  | moderate | The orbit check compares the counters with   | A marker is expected when the          | +test=orbit           |
+|     |          | BX_PRESET at the edge that samples the       | counters, counting every restart       |                       |
+|     |          | marker, while a restart takes effect six     | already sampled, would access slot 0   |                       |
+|     |          | edges later. After one real slip aligns the  | of BX_PRESET six edges after the       |                       |
+|     |          | counters to the marker, every later correct  | marker. Only a marker that misses this |                       |
+|     |          | marker finds them six slots short, counts a  | is a slip.                             |                       |
+|     |          | slip and restarts the lanes' start rule once |                                        |                       |
+|     |          | per orbit.                                   |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+
+
+2. Checked and Found to Hold
+============================
+
+The following parts were worked through in the first review and found to hold:
+
+* the 28-slot schedule, with 16 reads per crossing and each second half two
+  edges after its first half
+* the redirect arithmetic and the load address fields
+* 512 payload bits per lane and crossing
+* the steady-state header latency of 22.8 ns
+* the depth of the lane FIFO
+* both memory-loop stages at SS and the scheduled offsets at FF
+* the pin counts against the edges and routing over the SRAMs on M5 to M7
+* the aspect ratio of 1.2 and the split of the IR-drop limit between levels
