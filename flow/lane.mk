@@ -1,0 +1,114 @@
+# ==============================================================================
+# lane.mk    Lane partition from RTL to placement
+# ==============================================================================
+# Each stage saves its database in build/lane and keeps a digest of what it
+# read: the content of its scripts, constraints and input database, and the
+# tool versions.  A stage whose digest is unchanged is skipped, whatever the
+# files' dates.
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-place lane-ci \
+        lane-early lane-picture
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LANE_BUILD   := $(BUILD)/lane
+LANE_RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lane.json"))["files"]))')
+LANE_KIT     := flow/common/kit.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+LANE_SDC     := constraints/lane_func.sdc /opt/signoff/sdc.tcl
+
+export PLATFORM_DIR THREADS
+
+# $(call lane_stage,NAME,INPUTS,OUTPUT,COMMAND)
+define lane_stage
+	@mkdir -p $(LANE_BUILD)
+	@digest=$$( { $(TOOL_VERSIONS); echo '$(strip $(4))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$(cat $(LANE_BUILD)/$(1).digest 2>/dev/null)" = "$$digest" ]; then \
+	    echo "lane $(1): inputs unchanged, $(strip $(3)) kept"; \
+	else \
+	    rm -f $(LANE_BUILD)/$(1).digest; \
+	    echo "lane $(1): running, log in $(LANE_BUILD)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if ! $(4) > $(LANE_BUILD)/$(1).log 2>&1; then \
+	        tail -n 20 $(LANE_BUILD)/$(1).log; echo "lane $(1): failed"; exit 1; \
+	    fi; \
+	    echo "lane $(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$digest > $(LANE_BUILD)/$(1).digest; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+lane-synth:
+	$(call lane_stage,synth,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_BUILD)/synth.v,\
+	    env SYNTH_TOP=lane SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=constraints/lane_func.sdc \
+	    SYNTH_NETLIST=$(LANE_BUILD)/synth.v SYNTH_REPORTS=$(LANE_BUILD)/synth $(SYNTH) $(SYNTH_SCRIPT))
+
+# ------------------------------------------------------------------------------
+# Floorplan, grid and pins
+# ------------------------------------------------------------------------------
+
+lane-floorplan: lane-synth
+	$(call lane_stage,floorplan,$(LANE_BUILD)/synth.v $(LANE_KIT) $(LANE_SDC) flow/common/scan_swap.tcl flow/lane/floorplan.tcl flow/lane/targets.tcl,\
+	    $(LANE_BUILD)/floorplan.odb,\
+	    env LANE_NETLIST=$(LANE_BUILD)/synth.v LANE_OUT=$(LANE_BUILD)/floorplan.odb $(PNR) flow/lane/floorplan.tcl)
+
+lane-pdn: lane-floorplan
+	$(call lane_stage,pdn,$(LANE_BUILD)/floorplan.odb $(LANE_KIT) flow/lane/pdn.tcl flow/lane/targets.tcl,$(LANE_BUILD)/pdn.odb,\
+	    env LANE_IN=$(LANE_BUILD)/floorplan.odb LANE_OUT=$(LANE_BUILD)/pdn.odb $(PNR) flow/lane/pdn.tcl)
+
+lane-pins: lane-pdn
+	$(call lane_stage,pins,$(LANE_BUILD)/pdn.odb $(LANE_KIT) $(LANE_SDC) flow/lane/pins.tcl flow/lane/targets.tcl,$(LANE_BUILD)/pins.odb,\
+	    env LANE_IN=$(LANE_BUILD)/pdn.odb LANE_OUT=$(LANE_BUILD)/pins.odb $(PNR) flow/lane/pins.tcl)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+lane-place: lane-pins
+	$(call lane_stage,place,$(LANE_BUILD)/pins.odb $(LANE_KIT) $(LANE_SDC) flow/common/scan_stitch.tcl flow/common/report.tcl flow/lane/place.tcl flow/lane/targets.tcl,\
+	    $(LANE_BUILD)/place.odb,\
+	    env LANE_IN=$(LANE_BUILD)/pins.odb LANE_OUT=$(LANE_BUILD)/place.odb LANE_REPORTS=$(LANE_BUILD)/place $(PNR) flow/lane/place.tcl)
+	@cat $(LANE_BUILD)/place/summary.txt
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+lane-early: lane-place
+	signoff run signoff/lane.toml -j $(THREADS) --early $(LANE_BUILD)/place.def
+
+lane-ci: lane-place lane-early check-floorplan-lane check-floorplan-negative
+
+lane-picture: lane-place
+	PICTURE_DEF=$(LANE_BUILD)/place.def PICTURE_PNG=doc/figures/lane_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+# The negative case moves one PHY pin to the wrong edge; the check must fail
+# on it and name that pin.
+
+CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-lane check-floorplan-negative check-floorplan-ci
+
+check-floorplan-lane: lane-place
+	CHECK_DEF=$(LANE_BUILD)/place.def CHECK_TARGETS=flow/lane/targets.tcl CHECK_SDC=constraints/lane_func.sdc \
+	    $(CHECK_FLOORPLAN) > $(LANE_BUILD)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)" $(LANE_BUILD)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)|check_floorplan:" $(LANE_BUILD)/check_floorplan.log
+
+check-floorplan-negative: lane-place
+	CASE_DEF=$(LANE_BUILD)/place.def CASE_OUT=$(LANE_BUILD)/pin_on_wrong_edge.def \
+	    openroad -no_init -no_splash -exit tests/cases/check_floorplan/pin_on_wrong_edge.tcl > $(LANE_BUILD)/negative_case.log 2>&1
+	if CHECK_DEF=$(LANE_BUILD)/pin_on_wrong_edge.def CHECK_TARGETS=flow/lane/targets.tcl CHECK_SDC=constraints/lane_func.sdc \
+	    $(CHECK_FLOORPLAN) > $(LANE_BUILD)/check_floorplan_negative.log 2>&1; then \
+	    echo "check-floorplan-negative: the check passed a pin on the wrong edge"; exit 1; \
+	fi
+	grep -q "FAIL pin_sides.*phy_data\[0\] on north" $(LANE_BUILD)/check_floorplan_negative.log
+	@echo "check-floorplan-negative: the check failed on the bad input, as it must"
+
+check-floorplan-ci: check-floorplan-lane check-floorplan-negative
+
+early: lane-early
