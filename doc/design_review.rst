@@ -7,9 +7,10 @@ working concrete cases through it: slot schedules, resets in each cycle of a
 transfer, clock ratios, configuration changes and the area and timing budgets.
 Only faults that could be shown with a failing case were kept.  Findings R1
 to R9 came from the first review.  The corrected architecture was then
-reviewed again, and findings C1 to C4 come from that second review.  The
-architecture was fixed as stated in each row, and the fixes are part of
-*sunlight-inj Specification* and *sunlight-inj Interface*.
+reviewed again, and findings C1 to C4 come from that second review.  Finding
+M1 came from the Murphi models of the slot scheduler.  The architecture was
+fixed as stated in each row, and the fixes are part of *sunlight-inj
+Specification* and *sunlight-inj Interface*.
 
 1. Findings
 ===========
@@ -66,8 +67,10 @@ the runs are described in *sunlight-inj Specification*, section 13.
 | R7  | moderate | An APB write of window start 1000 raises its | A held word never changes while its    | +test=apb_cut,        |
 |     |          | request, and presetn asserts 1 ns later      | request is up, presetn included. The   | +test=reset_apb       |
 |     |          | while the core synchronizer holds the        | cut transfer completes with the        |                       |
-|     |          | request. The core copy takes 0 or a mix of   | written value, and the reset values    |                       |
-|     |          | bits.                                        | follow.                                |                       |
+|     |          | request. The core copy takes 0 or a mix of   | written value when its destination     |                       |
+|     |          | bits.                                        | runs. A destination in reset too takes |                       |
+|     |          |                                              | its reset value, and the reset values  |                       |
+|     |          |                                              | follow.                                |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 | R8  | moderate | The unit estimates sum to about 15,200 cells | The sums are stated. The depth is set  | Run record of the     |
 |     |          | per lane at depth 10 and 16,500 at depth 16, | after the first synthesis, the lane    | first lane synthesis  |
@@ -75,7 +78,10 @@ the runs are described in *sunlight-inj Specification*, section 13.
 |     |          | sized for 22,000. The lane would then be 41  | placed area at 58% and the outline     | and the floorplan     |
 |     |          | to 45% utilized against 58%.                 | follows. If the lane is still off, the | check of lane         |
 |     |          |                                              | planned size is corrected. No logic is | utilization           |
-|     |          |                                              | added to reach a size.                 |                       |
+|     |          |                                              | added to reach a size. At depth 16 the |                       |
+|     |          |                                              | lane came to 9,797 cells, so its       |                       |
+|     |          |                                              | planned size is corrected to about     |                       |
+|     |          |                                              | 10,000.                                |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 | R9  | minor    | The loop registers are clocked 35 ps early   | The flow repairs hold in shift mode,   | Sign-off hold check   |
 |     |          | at FF. A scan hop from one of them to an     | and the loop registers sit at the end  | in shift mode at FF   |
@@ -93,15 +99,15 @@ the runs are described in *sunlight-inj Specification*, section 13.
 |     |          | is dropped, so lanes lose frames in steady   |                                        |                       |
 |     |          | state and miss 512 bits per crossing.        |                                        |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
-| C2  | serious  | The R2 fix clears the other side's pointer   | Each side clears only its own pointer  | +test=reset_core,     |
-|     |          | asynchronously. A transmit reset then clears | under its own synchronized reset. The  | +test=reset_tx,       |
-|     |          | the core side's write pointer while the core | sides exchange a four-phase clear      | +test=reset_min       |
-|     |          | side runs, and releases it out of step with  | request and acknowledge through        |                       |
-|     |          | core_clk. In the cycle of release some       | synchronizers, and a side runs only    |                       |
-|     |          | pointer bits can take the next count while   | when it sees no request from the other |                       |
-|     |          | others stay 0, and the transmit side sends   | side, so no pointer is cleared under a |                       |
-|     |          | an entry that was never committed, with a    | running side.                          |                       |
-|     |          | good CRC.                                    |                                        |                       |
+| C2  | serious  | The R2 fix clears the other side's pointer   | Each side clears only its own pointer, | +test=reset_core,     |
+|     |          | asynchronously. A transmit reset then clears | and only once it sees the other side's | +test=reset_tx,       |
+|     |          | the core side's write pointer while the core | clear request or acknowledge. The      | +test=reset_min       |
+|     |          | side runs, and releases it out of step with  | sides exchange a four-phase request    |                       |
+|     |          | core_clk. In the cycle of release some       | and acknowledge through synchronizers, |                       |
+|     |          | pointer bits can take the next count while   | and a side runs again only after the   |                       |
+|     |          | others stay 0, and the transmit side sends   | other side's acknowledge has fallen,   |                       |
+|     |          | an entry that was never committed, with a    | so no pointer is cleared under a       |                       |
+|     |          | good CRC.                                    | running side.                          |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 | C3  | moderate | A pair is written in write slots 5 and 6 of  | A pair is started only if no restart   | +test=reload          |
 |     |          | a group, and a BX reset takes effect between | takes effect before its second write.  |                       |
@@ -119,9 +125,30 @@ the runs are described in *sunlight-inj Specification*, section 13.
 |     |          | slip and restarts the lanes' start rule once |                                        |                       |
 |     |          | per orbit.                                   |                                        |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| M1  | moderate | Found by the pipeline model. With tag        | The new slip is forwarded into the     | +test=bx_reset_slots, |
+|     |          | checking on, link 0's second-half access     | link's first-half address registers    | pipeline model        |
+|     |          | commits a new slip at edge s+2. A BX reset   | for accesses one and two edges after   |                       |
+|     |          | sampled at edge s-3 puts slot 0 at edge s+3, | the commit.                            |                       |
+|     |          | whose first-half address was computed at s+2 |                                        |                       |
+|     |          | from the old slip. The first half is read    |                                        |                       |
+|     |          | from the old row, its tag mismatches again   |                                        |                       |
+|     |          | and the frame is realigned a second time.    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 
-2. Checked and Found to Hold
+2. Protocol Models
+==================
+
+Two Murphi models check the ordering rules of the slot scheduler: the
+accesses of one group of seven slots for two links, the restarts, the orbit
+check, the load pairing and the tag redirect.  They leave out the lane
+transmit side, the FIFO clear handshake, the status counters and the core
+reset.  The models confirmed the fixes of C3 and C4 (findings M2 to M4) and
+the load wait (M5), which are listed in *sunlight-inj Specification*,
+section 13.2.  Only M1 showed a fault of the rules, and it is listed in the
+table above.
+
+3. Checked and Found to Hold
 ============================
 
 The following parts were worked through in the first review and found to hold:

@@ -40,13 +40,13 @@ TTC_LATENCY              6 edges         restart sampled at edge n, slot 0 acces
 ORBIT_EDGES              99,792          core_clk edges from one expected orbit marker to the next
 PAIR_TIMEOUT             28 edges        a held first half with no following beat is written alone
 LOAD_LATENCY             16 edges        bound from a pair's second beat (or a lone half's release) to its last write
-RESET_MIN                40 ns           minimum length of every reset
+RESET_MIN                100 ns          minimum length of every reset
 RESET_RELEASE            2 edges         reset synchronizer stages in the reset's own clock
 CONFIG_LATENCY           200 ns          bound from an APB write's completion to its value in use
 STATUS_LATENCY           200 ns          bound from a counter change to its value in APB read-back
 HEADER_LATENCY_MAX       30 ns           read slot to header at the PHY port, word delay 0
 HEADER_LATENCY_SPREAD    2.495 ns        largest allowed difference of header latency over frames and resets
-WORD_DELAY_DEPTH         6 to 16         lane parameter, planned 10 (read back from WORD_DELAY_L)
+WORD_DELAY_DEPTH         16              largest word delay, a lane parameter (read back from WORD_DELAY_L)
 ID                       0x534E4A31      value of the ID register
 =======================  ==============  ================================================
 
@@ -96,8 +96,9 @@ every SRAM chip enable is held off and the functional ports are not defined.
 ================
 
 The lane is hardened once and placed eight times.  Its ports are listed below.
-The read-bus inputs rd_data, rd_half, rd_bx and rd_flags are one net each for
-all eight lanes, and rd_valid is the lane's own bit of a one-hot vector.
+The read-bus inputs rd_data, rd_half, rd_bx and rd_flags come from two
+identical register copies, one for lanes 0 to 3 and one for lanes 4 to 7, and
+rd_valid is the lane's own bit of a one-hot vector.
 
 ==========  ====  =====  ============  =============================================
 Port        Dir   Width  Domain        Description
@@ -127,7 +128,9 @@ phy_data    out   80     tx_clk        encoded word, registered
 
 A lane has no lane number of its own.  The top connects lane N's phy_data to
 phyN_data, its tx_clk and tx_rst_n to tx_clkN and tx_rstN_n, and its rd_valid
-to bit N of the one-hot vector.
+to bit N of the one-hot vector.  cfg_delay above WORD_DELAY_DEPTH is not
+expected by the lane, because the APB register clamps writes to the depth
+(section 10).
 
 The lane samples the read-bus inputs at every core_clk edge.  The top sends a
 frame's second half two edges after its first half.  The lane holds a first
@@ -145,8 +148,8 @@ released through RESET_RELEASE synchronizer stages in its own clock.  Let r be
 the first edge of the domain's clock after its reset input rises.  The
 synchronized reset is released just after edge r+1, so logic in that domain
 runs normally from edge r+2.  Every clock must keep running during a reset.
-Every reset must be held low for at least RESET_MIN, which is 4 pclk, 16
-tx_clk and about 45 core_clk cycles.  A handshake that a reset starts
+Every reset must be held low for at least RESET_MIN, which is 10 pclk, 40
+tx_clk and about 112 core_clk cycles.  A handshake that a reset starts
 completes on its own after release.
 
 The table below gives what each reset does when it is asserted alone.
@@ -159,21 +162,28 @@ core_rst_n  Clears the slot scheduler, the BX and slot counters, every slip, the
             core copy of the configuration returns to its reset values and the
             core loaded flag clears.  ld_ready is 0 from the moment the reset
             asserts.  Beats held in the load port are discarded.  Each lane
-            stops its core side and clears its FIFO (*sunlight-inj
-            Specification*, section 7.2), finishes the frame it is sending and
-            then sends idle words.  The APB slave keeps working.
+            clears its FIFO by the clear handshake (*sunlight-inj
+            Specification*, section 7.2).  Its transmit side finishes the frame
+            that it is sending when the clear request reaches it, with its
+            trailer, and then sends idle words.  Frames committed to the FIFO
+            but not started are discarded.  The APB slave keeps working.
 tx_rstN_n   Clears lane N's transmit side: framer, delay line, encoder running
-            disparity (to negative), counters, its copy of the configuration and
-            cfg_loaded.  phyN_data carries idle words from the first tx_clkN edge
-            after the reset asserts, which cuts a frame in progress.  Lane N's
-            core side drops every arriving frame until the FIFO clear handshake
-            completes.  Other lanes and the core are not affected.
+            disparity, counters, its copy of the configuration and cfg_loaded.
+            phyN_data carries the reset word (section 8.1) from the first
+            tx_clkN edge after the reset asserts until the reset is released.
+            This cuts a frame in progress at once, so a partial frame without
+            its trailer can be left on the wire.  Lane N's core side drops
+            every arriving frame until the FIFO clear handshake completes.
+            Other lanes and the core are not affected.
 presetn     Clears every APB register to its reset value and every status copy
             to 0.  apb_pready is 0 while the reset is asserted and until just
-            after edge r+1.  A configuration transfer in flight completes with the value it
-            holds, and then the reset values are sent to every domain, so
-            playback stops at the next crossing boundary, ld_ready falls and
-            every word delay becomes 0.
+            after edge r+1.  A configuration transfer in flight is not cut.  It
+            completes with the written value when its destination is running.
+            When the destination is in reset too, its copy takes its reset
+            value, and it can still take the written value if the request is
+            up when the destination leaves reset.  The reset values are then
+            sent to every domain, so playback stops at the next crossing
+            boundary, ld_ready falls and every word delay becomes 0.
 ==========  ======================================================================
 
 After any reset the core and transmit copies of the configuration again equal
@@ -192,7 +202,7 @@ APB during presetn           apb_pready is 0, so the transfer waits.  It complet
                              reset values.
 APB during core_rst_n        Completes normally.  A write to a core register is stored
                              and sent when the core reset ends.  STATUS bit 0 reads 0
-                             from at most 3 pclk cycles after the reset asserts until
+                             from at most 4 pclk cycles after the reset asserts until
                              the configuration is loaded again.  Core counters read
                              their pre-reset values until a snapshot taken after the
                              reset arrives, within STATUS_LATENCY of the release.
@@ -224,11 +234,13 @@ Beats are written in the order in which they arrive.
 
 ld_ready is 0 during a core reset, until the core configuration is loaded,
 while CTRL.load_en is 0 and while the load port is full.  It is the load
-port's ready register gated by the synchronized core reset.  The port holds
-at least 3 beats, so one pair can be assembled behind a beat that waits for
-its slot.  Memory takes at most 12 writes per crossing, which is 6 pairs, so
-a source that sends faster sees ld_ready fall.  A beat that waits with
-ld_valid high under ld_ready 0 is never lost.
+port's ready register gated by the synchronized core reset.  The port
+registers each beat at its pins and queues up to 4 beats, so one pair can be
+assembled behind a beat that waits for its slot.  Memory takes at most 12
+writes per crossing.  The two writes of a pair need two consecutive write
+slots of one group, so a stream of pairs is written at up to 4 pairs per
+crossing, and a source that sends faster sees ld_ready fall.  A beat that
+waits with ld_valid high under ld_ready 0 is never lost.
 
 A first half is held until the next beat.  The pairing rules are given below.
 
@@ -245,6 +257,9 @@ no beat for PAIR_TIMEOUT edges             The held first half is written alone.
 second half with no held first half        It is written alone in any write slot.  LOAD_COUNT.alone
                                            increments.
 =========================================  ==========================================================
+
+Once a held first half is to be written alone, that decision is kept until
+the write, so its partner, if it arrives later, is written alone as well.
 
 A pair is written within LOAD_LATENCY edges of its second beat, and a lone
 half within LOAD_LATENCY edges of the event that makes it lone, when the load
@@ -353,8 +368,10 @@ mismatch.  The link's slip becomes (row - tag) mod 256 at the second-half
 access, and the second half is read from row (row + idx - tag) mod 256.  The
 frame sent for that crossing therefore holds the first half read at the old
 row and the second half read at the corrected row, and both halves carry the
-realigned flag.  Later crossings read from the corrected rows.  Each slip
-reads back in SLIP_L and is cleared only by the core reset.
+realigned flag.  Every later read of the link uses the new slip, including a
+first half that a restart brings one or two edges after the second-half
+access.  Each slip reads back in SLIP_L and is cleared only by the core
+reset.
 
 Every frame carries the BX number b in its header.  The phase restart flag is
 set on both halves of every link's first frame after a restart, after
@@ -394,10 +411,19 @@ the header bytes 0 to 7 and then bytes 0 to 7 of payload words 0 to 7.  It
 equals zlib's crc32 of those bytes.
 
 Each byte is encoded with the standard 8b/10b code.  Byte i of a word uses the
-running disparity left by byte i-1, byte 0 uses that left by byte 7 of the
-previous word, and the running disparity is negative after a transmit reset.
-``phy_data[10i+9:10i]`` holds byte i's code group with bit a at 10i and bit j
-at 10i+9.  The serializer sends bit 0 first.
+running disparity left by byte i-1, and byte 0 uses that left by byte 7 of the
+previous word.  ``phy_data[10i+9:10i]`` holds byte i's code group with bit a
+at 10i and bit j at 10i+9.  The serializer sends bit 0 first.
+
+While a transmit reset is applied, phy_data holds the reset word
+80'h2E4B92E4B92E4B92F283.  It is an idle word encoded from positive running
+disparity.  Byte 0 (K28.5, 0x283) turns the disparity negative, and the other
+bytes (K28.0 as 0x0BC, D0.0 as 0x0B9) are balanced, so the word ends at
+negative disparity.  The running disparity is negative after the reset, so
+the first word after release, an idle word, continues the disparity of the
+reset word.  The reset word itself does not follow the disparity of the word
+before the reset, so the link can see a disparity error where the reset
+asserts.
 
 8.2 Transmit Start and Drop Rule
 --------------------------------
@@ -454,35 +480,43 @@ crossing in steady state.
 WORD_DELAY_L sets how many words lane L's stream is delayed before encoding.
 A new delay d' replaces the old delay d at the lane's next output frame
 boundary, which is the first output word position that would carry a header
-or an idle word.  The outcome at each word position is given below.
+or an idle word.  A change waits until an insertion or skip in progress has
+finished.  The outcome at each word position is given below.
 
 =========================================  =====================================================
 Change arrives at the lane                 Outcome
 =========================================  =====================================================
 at an idle word or a header position       Applied at that position.
 at a payload or trailer position           Applied at the word after the frame's trailer.
+during an insertion or a skip              Applied at the first boundary after it has ended.
 increase (d' > d)                          d' - d idle words are inserted at the boundary.  No
                                            frame is lost and no counter changes.
 decrease (d' < d)                          The d - d' words that would have been sent from the
-                                           boundary on are skipped.  Every frame with a word in
-                                           that region is replaced whole by idle words, and
-                                           TX_DROP_L.replaced increments once per frame.
+                                           boundary on are skipped.  Every frame whose header is
+                                           among them is replaced whole, with its remaining
+                                           words sent as idle words.  The skip ends at the first
+                                           header or idle word after them.  TX_DROP_L.replaced
+                                           increments once per replaced frame.
 d' = d                                     No effect.
 =========================================  =====================================================
 
 A decrease of at most ten words replaces at most one frame, and none if the
-skipped words were idle.  A decrease of more than ten words, which only a
-depth above 10 allows, can replace two.  No partial frame is ever sent, and
-the running disparity continues across every change because the delay line
-holds words before encoding.  A frame replaced in this way has already been
-counted in TX_SENT_L, so the frames on the wire equal sent minus replaced.
+skipped words were idle.  A decrease of more than ten words, which the depth
+of 16 allows, can replace two.  No partial frame is ever sent, and the running
+disparity continues across every change because the delay line holds words
+before encoding.  A frame replaced in this way has already been counted in
+TX_SENT_L, so the frames on the wire equal sent minus replaced.
 
 10. APB Registers
 =================
 
-The APB slave follows APB3 on pclk.  apb_pready is 1 outside reset, so every
-transfer completes in its first access cycle.  Reads return the pclk-side
-copies and have no side effects.  An unmapped address (0x0C0 and above) gives
+The APB slave follows APB3 on pclk.  apb_pready is the synchronized presetn,
+so it is 1 outside reset and every transfer completes in its first access
+cycle.  apb_prdata and apb_pslverr are registered in the setup phase and held
+through the access phase.  They are not cleared by reset, so a transfer held
+by apb_pready through a reset returns the reset values.  Reads return the
+pclk-side copies and have no side effects.  An unmapped address (0x0C0 and
+above) gives
 apb_pslverr 1 and apb_prdata 0, and a write to it is ignored.  A write to a
 read-only register is ignored with apb_pslverr 0.  Bits outside a field are
 ignored on write and read as 0.
@@ -518,10 +552,13 @@ of STATUS is lane L's cfg_loaded.
 The configuration is held in pclk and copied into each domain by a four-phase
 handshake.  The core copy holds CTRL, WINDOW_START, BX_PRESET and the eight
 offsets.  Each lane's copy holds its word delay.  A transfer of a domain
-starts when its APB registers differ from the values last sent, or when the
-domain reports that it is not loaded, and no transfer of that domain is in
-flight.  The held word never changes while its request is up.  A value is in
-use within CONFIG_LATENCY of the APB write that set it.
+starts when its APB registers differ from the values last sent, when the
+domain reports that it is not loaded, or once after presetn, and no transfer
+of that domain is in flight.  The held word never changes while its request
+is up, nor until the destination can no longer capture it.  A reset of the
+source does not cut a transfer in flight, and a request is withdrawn only when
+the destination is in reset too (*sunlight-inj Specification*, section 9.1).
+A value is in use within CONFIG_LATENCY of the APB write that set it.
 
 The core applies a new copy at a crossing boundary, so a crossing never mixes
 two copies.  A lane applies a new word delay at an output frame boundary
@@ -530,7 +567,8 @@ same boundary or at different ones, and the order is free.  A value that is
 overwritten before its transfer starts may never be used.
 
 Status is captured in each source domain as a snapshot and copied into pclk
-by its own four-phase handshake, repeated without pause.  All fields of one
+by its own four-phase handshake, repeated after a short quiet interval.  All
+fields of one
 register come from one snapshot.  A counter change reads back within
 STATUS_LATENCY.  The loaded flags in STATUS go through plain two-stage
 synchronizers instead.
@@ -565,7 +603,8 @@ BX_PRESET change while playing                            Used by the next resta
 word delay change at any word position                    Section 9.
 APB write while a transfer of that domain is in flight    The held word is sent unchanged and the new value follows in
                                                           the next transfer.
-presetn while a configuration transfer is in flight       The transfer completes with its held value, then reset values
-                                                          are sent.
+presetn while a configuration transfer is in flight       The transfer completes with its held value when the destination
+                                                          is running.  A destination in reset takes its reset value.
+                                                          The reset values follow (section 4).
 APB read while a status snapshot arrives                  The read returns the old or the new snapshot, whole.
 ========================================================  ===============================================================

@@ -64,7 +64,8 @@ core_clk at the top's registers, 600 ps at the lanes' core_clk registers and
 350 ps for tx_clk.  Skew is held to 80 ps for tx_clk and to 100 ps for
 core_clk outside the scheduled groups.  Clock gates are ASAP7 ICG cells behind
 the clock_gate wrapper, with their test enable on scan_en, and are used on the
-lane FIFO entries and on the first-half register of the lane input.
+lane FIFO entries, the first-half register of the lane input and the load
+port's queue entries.
 
 3. Floorplan
 ============
@@ -78,10 +79,10 @@ regions are listed below, with the sizes derived in section 10.
 ====================================  ==================================================================
 Region                                Contents
 ====================================  ==================================================================
-North edge                            load port pins, skid buffer and write data register below them
+North edge                            load port pins, input register and beat queue, write data register
 North centre, about 340 x 175 um      SRAM array in two rows of eight, banks mirrored in pairs around
                                       12 um pin channels, pins (M4, left edge) facing the channel
-Pin channels and the row channel      bank gather, loop registers, tag compare, pointer adder, address
+Pin channels and the row channel      bank gather, loop registers, tag compare, row subtractor, address
                                       and write drivers
 Middle band, about 30 um              slot scheduler counters and read-bus distribution registers
 West strip                            APB slave and registers, ttc inputs, core_clk and pclk entry,
@@ -110,36 +111,46 @@ is counted for each SRAM.
 4.1 Units
 ---------
 
-The units and their first size estimates are listed below.  Every unit is
-built at full size from the first synthesis.  Measured counts replace the
-estimates after the first synthesis.
+The units are listed below with the first estimate of the plan and the cell
+count of the first synthesis of the lane at the slow corner, at a depth of 10.
+Every unit is built at full size from the first synthesis.
 
-=====================  =====  ==================================================================  ===========  ==============
-Unit                   Level  Function                                                            Estimate     Measured
-=====================  =====  ==================================================================  ===========  ==============
+=====================  =====  ==================================================================  ===========  ===============
+Unit                   Level  Function                                                            Estimate     First synthesis
+=====================  =====  ==================================================================  ===========  ===============
 mem_bank (x16)         top    wrapper of fakeram7_256x256 with the bank's read gate               16 macros    16 macros
-mem_read_bus           top    one-hot AND-OR gather of the 16 banks, 256-bit read register        4,000        to be measured
-mem_write_bus          top    write data and row registers, fan-out to 16 banks                   1,500        to be measured
-load_port              top    valid/ready skid buffer, pair holder, write requests                1,500        to be measured
-slot_sched             top    slot and BX counters, read pointers, loop, tag check, redirect      3,000        to be measured
-lane_bus               top    read-bus distribution registers and one-hot lane valid              1,500        to be measured
-apb_regs               top    APB slave, configuration, status, crossings to core and lanes       2,500        to be measured
-clock and reset cells  both   clock muxes, reset synchronizers, clock gates behind wrappers       200          to be measured
-lane_in                lane   input capture, frame pairing, commit                                1,500        to be measured
-lane_fifo              lane   Gray-pointer FIFO, 4 frames of 2 x 264 bits, clear handshake        7,000        to be measured
-lane_framer            lane   start rule, header, idle and trailer words, CRC-32 over 64 bits     3,500        to be measured
-word_delay             lane   WORD_DELAY_DEPTH x 72-bit delay line (64 data bits, 8 K flags)      2,000        to be measured
-lane_encoder           lane   eight chained 8b/10b encoders and the 80-bit output register        1,200        to be measured
-=====================  =====  ==================================================================  ===========  ==============
+mem_read_bus           top    one-hot AND-OR gather of the 16 banks, 256-bit read register        4,000        not split
+mem_write_bus          top    chip enables, and write data, row and write enable in two copies    1,500        not split
+load_port              top    input register, four-beat queue, pairing, write requests            1,500        not split
+slot_sched             top    slot and BX counters, read pointers, loop, tag check, redirect      3,000        not split
+lane_bus               top    read-bus distribution registers in two copies, one-hot lane valid   1,500        not split
+apb_regs               top    APB slave, configuration, status, crossings to core and lanes       2,500        not split
+clock and reset cells  both   clock muxes, reset synchronizers, clock gates behind wrappers       200          not split
+lane handshakes        lane   configuration and status handshakes, synchronizers                  part of 200  about 240
+lane_in                lane   input capture, frame pairing, commit                                1,500        1,065
+lane_fifo              lane   Gray-pointer FIFO, 4 entries of 527 bits, clear handshake           7,000        3,305
+lane_framer            lane   start rule, header, idle and trailer words, CRC-32 over 64 bits     3,500        1,166
+word_delay             lane   WORD_DELAY_DEPTH x 72-bit delay line (64 data bits, 8 K flags)      2,000        2,153
+lane_encoder           lane   eight chained 8b/10b encoders and the 80-bit output register        1,200        about 920
+=====================  =====  ==================================================================  ===========  ===============
 
-The lane estimates add up to about 15,200 cells at a depth of 10 and 16,500 at
-a depth of 16, against 22,000 in the statement of work.  The top's estimates
-add up to about 14,200 against 15,000.  WORD_DELAY_DEPTH may lie between 6 and
-16 and is planned at 10.  It is set after the first synthesis to bring the lane
-nearest 22,000 placed cells.  If the lane is still off with the depth at 16,
-the planned size is corrected in this specification, and no logic is added to
-reach a size.  The lane footprint is then sized from the first placed area at
-58% utilization, and the outline follows from it (section 10.3).
+The estimates add up to about 15,200 cells for a lane at a depth of 10 and
+16,500 at a depth of 16, against 22,000 in the statement of work, and to
+about 14,200 for the top against 15,000.  The first synthesis at the slow
+corner gave 8,733 lane cells at a depth of 10 and 9,797 at a depth of 16.
+About 2,000 of the lane's cells are inverters, because the kit's flip-flops
+have an inverted output (QN) only.  The top's own logic came to about 13,500
+cells, with the 16 macros and 4,386 registers, in a first synthesis that was
+not placed and used RVT cells only, so that figure is an estimate.
+
+WORD_DELAY_DEPTH may lie between 6 and 16 and was planned at 10.  It is set
+to bring the lane nearest 22,000 cells, so it is 16.  The lane is still far
+below 22,000 at that depth, so the planned lane size is corrected to about
+10,000 synthesized cells, and its placed cell count is to be measured.  The
+22,000 of the statement of work and the estimates above stay as the original
+estimate, with the measured counts beside them.  No logic is added to reach a
+size.  The lane footprint is sized from the first placed area at 58%
+utilization, and the outline follows from it (section 10.3).
 WORD_DELAY_DEPTH is a parameter of lane, and the top holds a copy of the lane's
 default, because a hardened block is instantiated with no parameter override.
 
@@ -161,19 +172,24 @@ s+5     second half in the lane input register
 s+6     frame committed to the FIFO, Gray write pointer advanced
 ======  =============================================================
 
-The distribution register holds two copies of the 256-bit bus, one for lanes 0
-to 3 and one for lanes 4 to 7, with the one-hot valid, the half, the BX number
-and the flags.
+The distribution register is built twice, one copy for lanes 0 to 3 and one
+for lanes 4 to 7, each with the 256 data bits, the half, the BX number and the
+flags.  The one-hot lane valid is a single register.  The write data, row and
+write enable registers of mem_write_bus are also built twice, one copy for
+banks 0 to 7 and one for banks 8 to 15, and each bank has its own chip enable
+register.
 
 4.3 Transmit Pipeline
 ---------------------
 
 A frame becomes visible at the tx_clk edge v at which the second stage of the
-write-pointer synchronizer shows it.  The word select register takes its
-header at edge v+1+w, where w is its wait (section 7.3).  The CRC and trailer
-stage follows at v+2+w.  The delay line adds d words, and a delay of 0 is a
-bypass with no register.  The 8b/10b encoders are combinational and feed the
-phy_data register, which takes the header at edge v+3+w+d.
+write-pointer synchronizer shows it.  This is the second tx_clk edge after the
+commit, or the third when the first stage misses the change.  The word select
+register takes its header at edge v+1+w, where w is its wait (section 7.3).
+The CRC and trailer stage follows at v+2+w.  The delay line adds d words, and
+a delay of 0 is a bypass with no register.  The 8b/10b encoders are
+combinational and feed the phy_data register, which takes the header at edge
+v+3+w+d.
 
 5. Memory and Slot Schedule
 ===========================
@@ -221,36 +237,49 @@ second half from the corrected one, and is marked with the realigned flag.
 A restart that cancels the second-half slot also cancels the slip update.
 Slips are cleared only by the core reset.
 
+A restart can bring the same link's first half to an access one or two edges
+after the second-half access that commits a new slip, when its row has
+already been computed from the old slip.  The new slip is therefore forwarded.
+A first half accessed one edge after the commit takes the index plus the new
+slip into its bank address register, and one accessed two edges after it
+takes the new slip into its window-stage slip register.  From three edges
+after the commit the slip register itself is read.  Without the forward such
+a first half is read from the old row, its tag mismatches again and the frame
+is realigned a second time (model finding M1, section 13.2).
+
 5.4 Restart Latency and Orbit Alignment
 ---------------------------------------
 
 ttc_bx_reset loads the BX counter with BX_PRESET and restarts the slot counter
 at slot 0.  The restart takes effect TTC_LATENCY edges after the pulse is
 sampled (*sunlight-inj Interface*, section 1), which the scheduler spends as
-listed below.  The scheduler's look-ahead counters run four edges ahead of the
-memory access, so a pending restart is known four edges before the first slot
-that it changes.
+listed below.  Its look-ahead counters run four edges ahead of the memory access,
+so a pending restart is known four edges before the first slot that it
+changes.  The slots accessed at edges n+1 to n+5 stay on the old schedule.
 
-======  ===========================================================
+======  =================================================================
 Edge    Step
-======  ===========================================================
+======  =================================================================
 n       ttc input registers sample the pulse
-n+1     restart decode register and orbit compare
+n+1     restart decode register, with the orbit check
 n+2     look-ahead slot and BX counters loaded with slot 0 and BX_PRESET
-n+3     window index subtraction for links 0 and 1
-n+4     modulo correction and slip addition, row register
-n+5     bank address register
+n+3     window index subtraction
+n+4     modulo correction and window test
+n+5     slip addition into the bank address registers
 n+6     SRAM access of slot 0
-======  ===========================================================
+======  =================================================================
 
 The orbit marker is expected when the counters, counting every restart already
 sampled, would access slot 0 of BX_PRESET six edges after the marker.  The
-compare at edge n+1 is therefore made against the access at edge n+6 as the
-look-ahead counters will make it, taking in any restart that has been sampled
-but has not reached them yet.  A marker at any other time is a
-slip, which restarts the counters in the same way and is counted.  One value
-serves both inputs.  A BX reset loads BX_PRESET, and the marker is expected at
-BX_PRESET.  When both inputs are sampled at one edge, the BX reset wins.
+check is prepared one edge ahead, from the look-ahead counters at slot 25 of the BX
+before BX_PRESET, so that the decode at edge n+1 sees whether they show slot
+26 at edge n.  A restart that has been sampled but has not yet moved the
+counters (sampled one or two edges before the marker) makes the marker a
+slip, because slot 0 will then not fall at edge n+6 (model finding M2).  A
+marker at any other time is a slip, which restarts the counters in the same
+way and is counted.  One value serves both inputs.  A BX reset loads
+BX_PRESET, and the marker is expected at BX_PRESET.  When both inputs are
+sampled at one edge, the BX reset wins.
 
 Comparing the marker with the counters at the edge that samples it would find
 them six slots short after every restart, so each correct marker would count
@@ -260,36 +289,55 @@ the predicted access removes that fault (*sunlight-inj Design Review*, C4).
 5.5 Load Pairing and Restart Guard
 ----------------------------------
 
-The load port takes 256-bit beats through a skid buffer and holds a first half
-until the next beat.  A first half followed by its own second half is written
-as a pair in two consecutive write slots of one group (positions 4 and 5, or 5
-and 6), so no read of the link falls between the two writes and a row reloaded
-while it plays is sent either whole old or whole new.  A half without a
-partner is written alone.  The load port holds at least three beats, so a pair
-can be assembled behind a beat that waits for its slot.
+The load port registers every beat at its pins and queues up to four beats,
+each queue entry behind a clock gate.  ld_ready is the port's ready register
+gated by the synchronized core reset, so it falls as soon as the core reset
+asserts.  A first half is held until the next beat.  A first half followed by
+its own second half is written as a pair in two consecutive write slots of
+one group (positions 4 and 5, or 5 and 6), so no read of the link falls
+between the two writes and a row reloaded while it plays is sent either whole
+old or whole new.  A half without a partner is written alone.  Once a first
+half has been released to be written alone, by a beat that is not its partner
+or by the pair timeout, the decision is kept until the write, so a partner
+that arrives later is written alone as well.
 
-A pair is started only if no restart will take effect before its second write.
-The load port reads the restart pending flag from the look-ahead counters when
-it loads the first write's address register, one edge before the access, and
-at that time every restart that could cut the pair is known.  A pair that would
-be cut waits for the first pair of write slots after the restart.  Without the
-guard, a restart between the two writes lets the new schedule read the row
-between them (*sunlight-inj Design Review*, C3).  The rules and counts are
-given in *sunlight-inj Interface*, section 5.
+A pair is started only if no restart will take effect before its second
+write.  The grant is made from the scheduler's stage registers of the two
+write slots, which are loaded two edges before the first write.  A restart
+sampled at edge n has reached the stage of the slot accessed at edge n+6 by
+edge n+3, so a pair whose first write would fall at edge n+5 sees that its
+second slot is now a read and waits for the first pair of write slots after
+the restart.  Two edges ahead is the earliest decision that the four-edge
+notice of a restart covers (model finding M3).  The guard is necessary,
+because without it a restart between the two writes lets the new schedule
+read the row between them (model finding M4, *sunlight-inj Design Review*,
+C3).
+
+A job that enters an empty load port with no restart after it is written
+within 7 edges of its last beat in the model (model finding M5), which is
+within LOAD_LATENCY once the input register is added.  The longest pair
+latency measured so far, in a unit-level simulation of the load port, is 9
+edges against the LOAD_LATENCY of 16.  The rules and counts are given in
+*sunlight-inj Interface*, section 5.
 
 6. Memory Loop and Scheduled Clock Offsets
 ==========================================
 
 A tag mismatch on a link's first half redirects the second-half read two
 cycles later.  The loop runs from the SRAM clock pin through rd_out, the
-gather of the tag byte (8 to 1 over the even banks, selected by a registered
-one-hot), a small loop register of about 40 bits (tag, index, row, link and
-the valid, window and check bits), the tag compare and the pointer adder, and
-a mux onto the address pins of bank 2L+1.  Each odd bank's address is
-therefore combinational from the loop register and its normal address
-register.  The full 256-bit read register is filled from all 16 banks through
-a one-hot AND-OR gather at the normal clock arrival and is not in the loop.
-The loop registers are the registers under u_slot_sched/u_loop.
+gather of the tag byte (an OR over the eight even banks, each gated by its
+own registered read select), the loop register, an 8-bit subtractor and a mux
+onto the address pins of the odd banks.  The loop register is the 25
+flip-flops under u_slot_sched/u_loop: check_q, tag_q[7:0], index_q[7:0] and
+sum_q[7:0].  sum_q holds the first half's row plus its index, added before
+the tag arrives.  While check_q is set, the address pins of the odd banks take
+sum_q - tag_q, and otherwise their normal address register.  When the tag
+matches, sum_q - tag_q is the row itself, so the select needs no compare and
+is registered, and after edge s+1 only the subtraction and the mux remain
+ahead of the address pins.  The compare of tag_q with index_q drives only the
+slip update with its forward (section 5.3) and the realigned flags.  The full
+256-bit read register is filled from all 16 banks through a one-hot AND-OR
+gather at the normal clock arrival and is not in the loop.
 
 The SRAM views are typical only, so timing derates them by 10%, which gives
 240 ps from clock to rd_out and 55 ps of setup and of hold.  The roughly 4,260
@@ -297,8 +345,8 @@ SRAM input pins (16 banks of 256 data bits, 8 address bits, write enable and
 chip enable) would each need hold repair at FF at the normal clock arrival.
 The SRAM clock pins are therefore scheduled early, which covers that hold
 requirement and lengthens the read stage.  The loop registers are scheduled
-early by a smaller amount, which hands part of that time back to the compare
-and adder stage.
+early by a smaller amount, which hands part of that time back to the stage
+from the loop register to the address pins.
 
 The planned offsets are listed below, relative to the mean core_clk arrival at
 the top's other registers.  They are built in the clock tree, with a shorter
@@ -328,43 +376,57 @@ would otherwise fail hold.
 
 lane_in registers the read bus at every core_clk edge.  It holds a first half
 in a clock-gated register and commits the pair, with its BX number and flags,
-when the second half arrives.  A cut pair is dropped whole.  The FIFO holds
-four frames of two 264-bit halves (256 data bits and 8 bits of the packed BX
-number and flags per half).  Its pointers count whole frames in Gray code, so
-a pointer moves by one bit for each committed frame and the frame words are
-qualified by the synchronized pointer.  A pair that finds the FIFO full is
-dropped.  The transmit side advances its read pointer once it has read the
-last payload word of a frame, or when it drops the frame.
+when the second half arrives.  A cut pair is dropped whole.  The FIFO has four
+entries of 527 bits, each holding the two 256-bit halves, the 12-bit BX
+number and the three flags of one frame.  Its pointers count whole frames in
+Gray code, so a pointer moves by one bit for each committed frame and the
+frame words are qualified by the synchronized pointer.  A pair that finds the
+FIFO full is dropped.  The transmit side advances its read pointer once it has
+read the last payload word of a frame, or when it drops the frame.
 
 7.2 FIFO Clear Handshake
 ------------------------
 
-Each side of the FIFO clears only its own pointer, under its own synchronized
-reset.  The two sides exchange a four-phase clear request and acknowledge, each
-seen by the other side through a two-stage synchronizer.  The rules for a side
-are listed below.
+Each side of the FIFO clears only its own pointer, and only while the other
+side is stopped.  The two sides exchange a four-phase clear request and
+acknowledge, each seen by the other side through a two-stage synchronizer.  A
+side does not clear its pointer when its own reset asserts.  It raises its
+request and holds its pointer until it sees the other side's request or
+acknowledge, because the other side has stopped by then.  The rules, which
+are the same for both sides, are listed below.
 
-======================================  ===========================================================
-Condition                               Action
-======================================  ===========================================================
-own reset asserted                      request high, side stopped, own pointer 0
-own reset released, acknowledge seen    request falls
-request of the other side seen          side stops, clears its pointer, then raises acknowledge
-request of the other side gone          acknowledge falls
-none of the above                       side runs
-======================================  ===========================================================
+=================================================  =======================================================
+Condition                                          Action
+=================================================  =======================================================
+own reset asserted                                 request raised and held, side stopped
+request or acknowledge of the other side seen      side stopped, own pointer cleared (the transmit side
+                                                   first reads the last payload word of its frame)
+request of the other side seen, own pointer 0      acknowledge raised
+acknowledge of the other side seen, own pointer    request falls
+0 for one edge, own reset released
+request of the other side gone                     acknowledge falls
+own request and acknowledge low, no request or     side runs
+acknowledge of the other side seen, own reset
+released
+=================================================  =======================================================
 
-A side runs only when its own reset is released, its own request and
-acknowledge are low and it sees no request from the other side.  While
-stopped, the core side drops every arriving pair and holds its write pointer
-at 0.  The transmit side, when stopped by the core side's request, finishes
-the frame that it is sending from the FIFO entry, which the stopped core side
-no longer writes, and then sends idle words with its read pointer at 0.  Its
-own reset cuts the frame at once.  Since neither pointer is cleared while the
-other side runs, a synchronizer never sees a pointer jump.  Clearing the other
-side's pointer asynchronously, as first designed, lets its release fall out of
-step with that side's clock and show an entry that was never committed
-(*sunlight-inj Design Review*, C2).
+A side therefore runs again only after the other side's synchronized
+acknowledge has fallen, and by then its own cleared pointer has passed the
+other side's synchronizer.  Since neither pointer is cleared while the other
+side runs, a synchronizer never sees a pointer jump.  While stopped, the core
+side drops every arriving pair.
+
+A core reset lets the transmit side finish the frame that it is sending.  The
+transmit side stops starting frames when it sees the core side's request,
+reads the last payload word of the current frame, and then clears its
+pointers and raises its acknowledge.  The frame goes out whole with its
+trailer, and frames that were committed but not started are discarded.  Only
+the lane's own transmit reset cuts a frame at once, and it can leave a
+partial frame, without its trailer, on the wire.
+
+Clearing the other side's pointer asynchronously, as first designed, lets its
+release fall out of step with that side's clock and show an entry that was
+never committed (*sunlight-inj Design Review*, C2).
 
 7.3 Transmit Start and Drop Rule
 --------------------------------
@@ -377,9 +439,11 @@ for thousands of crossings.  The side therefore allows a wait of one word in
 steady state and drops a frame whole at a wait of two, counting it.  When a
 frame with the phase restart flag becomes visible, and after a transmit reset
 or a FIFO clear, the lane is in resync and drops every frame that would wait
-at all, until one starts at its natural start.  The header latency is then
-set by the pipeline and the synchronizer phase, plus at most one word, and
-repeats after every reset within one word.
+at all, until one starts at its natural start.  The frame with the phase
+restart flag is often dropped by that rule, so the lane keeps the flag and
+sets header flag [2] on the next frame that it sends.  The header latency is
+then set by the pipeline and the synchronizer phase, plus at most one word,
+and repeats after every reset within one word.
 
 The one-word wait in steady state is needed because tx_clk jitter moves a
 frame's visibility across a word edge from one crossing to the next, and a
@@ -445,23 +509,27 @@ presetn     APB registers, pclk-side status copies and the pclk halves of the
             transfer
 ==========  ===================================================================
 
-presetn does not clear the held word, request or acknowledge synchronizer of a
-configuration transfer that is in flight, so the transfer completes with the
-written value before the reset values follow (*sunlight-inj Design Review*,
-R7).  After any reset the core and transmit copies of the configuration again
-equal the APB registers, because a core or transmit reset clears that
-domain's loaded flag, and the APB side sends the domain's configuration again
-when it sees the flag low.  The domain does not play until it is loaded.
+presetn does not cut a configuration transfer that is in flight (section 9.1).
+The transfer completes with the written value when its destination is
+running.  When the destination is in reset too, its copy takes its reset
+value, and it can still take the written value if the request is up when the
+destination leaves reset.  The reset values follow in every case
+(*sunlight-inj Design Review*, R7).  After any reset the core and transmit
+copies of the configuration again equal the APB registers, because a core or
+transmit reset clears that domain's loaded flag, and the APB side sends the
+domain's configuration again when it sees the flag low.  The domain does not
+play until it is loaded.
 
-The minimum length of every reset is 40 ns.  This is four pclk periods, which
-cover the worst phase of the slowest clock before its first clearing edge (one
-period) and a two-stage synchronizer with one more edge for phase (three
-periods), so every flag that a reset lowers is seen by every domain that
-watches it before the reset ends.  It is 16 tx_clk and about 45 core_clk
-cycles, which cover those domains' synchronizers several times over.  The
-handshakes that a reset starts (FIFO clear, configuration resend, status
-snapshot) complete on their own after release, so the reset need not cover
-them.
+The minimum length of every reset is 100 ns, which is 10 pclk, 40 tx_clk and
+about 112 core_clk cycles.  The longest thing that a reset must clear on its
+own is a held-word request left up from power-up (section 9.1).  In pclk this
+takes two cycles of reset synchronizer, two of acknowledge synchronizer and
+GUARD (four) cycles without an acknowledge, eight cycles or 80 ns, so that
+the request is known to be low before the reset ends.  The same count in the
+other domains is 44 core_clk cycles (39.2 ns) and 20 tx_clk cycles (49.9 ns).
+The other handshakes that a reset starts (FIFO clear, configuration resend,
+status snapshot) complete on their own after release, so the reset need not
+cover them.
 
 9. Clock-Domain Crossings
 =========================
@@ -473,18 +541,41 @@ The configuration is held in pclk and copied into each domain by a four-phase
 handshake built from the hs_send and hs_receive wrappers.  The core bundle
 holds the control bits, window start, BX preset and the eight offsets.  Each
 lane's transmit bundle holds its word delay.  The pclk side starts a transfer
-of a domain when its APB registers differ from the values last sent, or when
-the domain's loaded flag, synchronized into pclk, is 0, and no transfer of that
-domain is in flight.  The bundle is latched into the held register when the
-request rises and does not change while the request is high.  The destination
-copies the held bundle when it sees the request, sets its loaded flag and
-raises its acknowledge.  The core applies a new bundle at the next crossing
-boundary and a lane at its next output frame boundary.
+of a domain when its APB registers differ from the values last sent, when the
+domain's loaded flag, synchronized into pclk, is 0, or once after presetn, and
+no transfer of that domain is in flight.  The bundle is latched into the held
+register when the request rises.  The destination copies the held bundle when
+it sees the request, sets its loaded flag and raises its acknowledge.  The
+core applies a new bundle at the next crossing boundary and a lane at its next
+output frame boundary.
 
 Status runs the other way.  Each source domain captures a snapshot of its
 counters into a held register, raises its request and waits for the pclk
 side's acknowledge, and then starts again.  APB reads return the pclk copies
 with no wait states.
+
+The source of every transfer (hs_send) follows the rules below, so that a
+destination only ever takes a held word that was written:
+
+* A reset of the source does not cut a transfer in flight.  The request stays
+  up until the acknowledge comes.
+* A request that has had no acknowledge for GUARD source cycles while the
+  source is in reset is withdrawn, because the destination is then in reset
+  too.
+* A new transfer starts only after GUARD source cycles with neither request
+  nor synchronized acknowledge, so no capture can be in flight when the held
+  word changes.
+
+GUARD covers the destination's synchronizer, its capture and the way back, in
+cycles of the source clock.  Its values are listed below.
+
+=============================  ==========  ===========================
+Source                         Clock       GUARD
+=============================  ==========  ===========================
+configuration, core and lanes  pclk        4 cycles (40 ns)
+core status                    core_clk    40 cycles (35.6 ns)
+lane status                    tx_clk      16 cycles (39.9 ns)
+=============================  ==========  ===========================
 
 9.2 Crossing Table
 ------------------
@@ -530,23 +621,27 @@ input delay, and are not crossings.
 
 The header latency is counted from the access edge of a link's first-half
 read slot to the header word at the PHY port, at zero word delay.  Its budget
-is listed below, with the synchronizer at its worst phase and the one-word
-wait that the start rule allows in steady state.
+follows the stages of sections 4.2 and 4.3 and is listed below, with the
+synchronizer at its worst phase and the one-word wait that the start rule
+allows in steady state.
 
-===================================================  ==========  ===========
-Step                                                 Edges       Time
-===================================================  ==========  ===========
-first-half read slot to second-half read             2 core      1.78 ns
-read register, distribution register, lane input     3 core      2.67 ns
-frame commit and Gray pointer update                 1 core      0.89 ns
-two-stage synchronizer, worst phase                  3 tx        7.49 ns
-word select, CRC stage, encoder and output register  3 tx        7.49 ns
-wait allowed in steady state                         1 tx        2.50 ns
-total                                                            22.8 ns
-===================================================  ==========  ===========
+====================================================  ==========  ===========
+Step                                                  Edges       Time
+====================================================  ==========  ===========
+first-half access to frame commit (edges s to s+6)    6 core      5.35 ns
+write-pointer synchronizer, worst phase               2 or 3 tx   7.49 ns
+word select, CRC stage and phy_data register          3 tx        7.49 ns
+wait allowed in steady state                          1 tx        2.50 ns
+total                                                             22.8 ns
+====================================================  ==========  ===========
 
-The limit is 30 ns, so 7.2 ns are left, which allows two more transmit stages
-if timing needs them.  The testbench figure is to be measured.
+The synchronizer shows the new pointer one to two tx_clk periods after the
+commit, and three periods are budgeted, which also covers a first stage that
+misses the change.  The limit is 30 ns, so 7.2 ns are left, which allows two
+more transmit stages if timing needs them.  A unit-level simulation of the
+lane gave 15.3 to 17.8 ns over the synchronizer phases and 20.0 ns with a
+one-word wait.  These figures are estimates until the testbench measures the
+header latency, which is to be measured.
 
 10.2 Memory Loop Stage Budgets
 ------------------------------
@@ -561,17 +656,18 @@ Stage                                          Launch      Capture      Window  
 =============================================  ==========  ===========  ==========  ========================  ===========
 SRAM to 256-bit read register                  -100 ps     891.1 ps     991.1 ps    240 + 26.7 ps             724.4 ps
 SRAM to loop register (read stage)             -100 ps     831.1 ps     931.1 ps    240 + 26.7 ps             664.4 ps
-loop register to SRAM address (compare, add)   -60 ps      791.1 ps     851.1 ps    55 + 26.7 ps              769.4 ps
+loop register to SRAM address (subtract, mux)  -60 ps      791.1 ps     851.1 ps    55 + 26.7 ps              769.4 ps
 address and write registers to SRAM            0 ps        791.1 ps     791.1 ps    55 + 26.7 ps              709.4 ps
 =============================================  ==========  ===========  ==========  ========================  ===========
 
 The read stage to the full read register gains the 100 ps of the early SRAM
-clock, and the stage to the loop register gains 40 ps of it.  The compare and
-adder stage gets 891.1 - 100 + 60 = 851.1 ps, less uncertainty and SRAM setup,
-for the loop register's clock to Q, the compare, the adder, the address mux
-and the wire.  At FF the SRAM clock is 60 ps early, so a path from an ordinary
-register to an SRAM input needs only 55 + 8 - 60 = 3 ps of delay to meet hold,
-and a path from a loop register needs 55 + 8 - 25 = 38 ps.  The achieved
+clock, and the stage to the loop register gains 40 ps of it.  The stage from
+the loop register to the address pins gets 891.1 - 100 + 60 = 851.1 ps, less
+uncertainty and SRAM setup, for the loop register's clock to Q, the
+subtraction, the address mux and the wire.  At FF the SRAM clock is 60 ps
+early, so a path from an ordinary register to an SRAM input needs only
+55 + 8 - 60 = 3 ps of delay to meet hold, and a path from a loop register
+needs 55 + 8 - 25 = 38 ps.  The achieved
 slacks of each stage are to be measured.
 
 10.3 Outline
@@ -594,10 +690,12 @@ core            about 413 x 344 um  width of eight lanes and seven 10 um channel
 aspect ratio    1.20                413 / 344
 ==============  ==================  ==========================================================
 
-The mean cell area of 0.141 um2 is what the lane footprint assumes, and it is
-replaced by the measured figure.  With the unit estimates of section 4.1 the
-lane would be 40 to 44% utilized in this footprint, which is why the footprint
-is sized again from the first placed area at 58%.
+The lane row is derived here from the original estimate of 22,000 cells.  The
+mean cell area of 0.141 um2 is what the lane footprint assumes, and it is
+replaced by the measured figure.  At the corrected size of about 10,000
+synthesized cells (section 4.1) the lane would be far below 58% utilized in
+this footprint, so the footprint is sized again from the first placed area at
+58%, and the outline follows from it.
 
 10.4 Utilization
 ----------------
@@ -683,24 +781,29 @@ Run                     Stimulus and checks                                     
                         restored word delay and that the other lanes are unaffected.
 +test=reset_apb         presetn alone in mid-traffic and an APB access in the first cycle after      R3, R7
                         it ends.  Checks apb_pready, the reset values in use and ld_ready.
-+test=reset_min         Every reset at 40 ns, alone and together, from a random start state and      R2, C2
++test=reset_min         Every reset at 100 ns, alone and together, from a random start state and      R2, C2
                         in each cycle of a FIFO, configuration and status transfer.
-+test=bx_reset_slots    ttc_bx_reset at each of the 28 slots in mid-traffic with loads.  Checks      R1
-                        latency against 30 ns and against its value before the reset.
++test=bx_reset_slots    ttc_bx_reset at each of the 28 slots in mid-traffic with loads.  Checks      R1, M1
+                        latency against 30 ns and against its value before the reset.  With
+                        tag_check_en set, a BX reset three edges before a mismatching first half
+                        checks that the frame after the restart is read from the corrected row.
 +test=tx_slow           tx_clk 0.1% below ten times the bunch clock.  Checks latency and the drop    R1
                         count.
 +test=jitter            tx_clk at exactly ten times the bunch clock with random jitter of up to      C1
                         20 ps.  Checks that no frame is dropped in steady state.
 +test=delay_change      Word delay changed up and down at every word position of a frame.  Checks    R4
                         commas, disparity, CRC and the replaced count.
-+test=orbit             BX_PRESET 10 with BX reset and marker together over three orbits, then one   R5, C4
-                        real slip and correct markers after it.  Checks that no further slip is
-                        counted and BX 10 at every marker.
-+test=reload            Rows reloaded in play with random ld_valid gaps and lone halves, and a BX    R6, C3
-                        reset at each slot around the two writes of a pair.  Checks that every
-                        frame is one whole recorded frame, or the specified mix for a lone half.
++test=orbit             BX_PRESET 10 with BX reset and marker together over three orbits, then one   R5, C4, M2
+                        real slip and correct markers after it, and a BX reset one to five edges
+                        before a marker at the old phase.  Checks that no further slip is counted
+                        and BX 10 at every marker.
++test=reload            Rows reloaded in play with random ld_valid gaps and lone halves, and a BX    R6, C3,
+                        reset or slip at each slot around the two writes of a waiting pair.          M3 to M5
+                        Checks that every frame is one whole recorded frame, or the specified mix
+                        for a lone half, and each write against LOAD_LATENCY.
 +test=apb_cut           presetn asserted in each pclk cycle and each destination cycle of a          R7
-                        configuration transfer.  Checks that each copy holds a written value.
+                        configuration transfer, with the destination running and in reset.
+                        Checks that each copy holds a written value or its reset value.
 ======================  ===========================================================================  ==========
 
 The runs that keep tx_clk nominal and every lane at word delay 0 print the
@@ -713,9 +816,39 @@ mode at FF on the stitched top.
 13.2 Protocol Models
 --------------------
 
-The FIFO clear handshake with its Gray pointers, and the slot pipeline with
-its restarts, load pairing and redirect, are model-checked at the smallest
-size at which requests collide, before their RTL is written.  The models are
-run by ``make model``.  Their results, what each model leaves out and the
-decisions they forced are to be measured, and each counterexample becomes a
-testbench case.
+The ordering rules of the slot scheduler are model-checked with two Murphi
+models at the smallest size at which requests collide: one group of seven
+slots, two links, two rows and a BX modulus of 2.  The messages model follows
+each access as a message to the receiver that must accept it and checks
+ownership, data, order, deadlock and the load wait.  The pipeline model steps
+the scheduler one core_clk edge at a time, with its stage registers, and
+checks the redirect, the pair guard, the orbit check and the slip used by
+every first half.  The models leave out links 2 to 7, slot groups 1 to 3,
+rows outside the window, configuration changes, the core reset, the transmit
+side and the status counters.  The FIFO clear handshake is not modelled, and
+the reset runs of the testbench cover it.  The models are run by ``make
+model`` outside CI.
+
+The findings are listed below with the rule that each settles.  Each
+counterexample is a case of the testbench run named in section 13.1.
+
+=======  =====================================================================  ==========
+Finding  Rule                                                                   Section
+=======  =====================================================================  ==========
+M1       The new slip is forwarded into the first-half address registers.       5.3
+         Without the forward the rules were at fault, and a restart could
+         realign a frame twice.
+M2       The orbit check counts restarts already sampled but not yet in         5.4
+         effect.
+M3       The pair decision is made two edges before its first write, which      5.5
+         the four-edge notice of a restart just covers.
+M4       The pair guard is necessary.                                           5.5
+M5       A load job entering an empty port is written within 7 edges.           5.5
+=======  =====================================================================  ==========
+
+With the forward, neither model finds an error, and each check is shown to
+fail on a variant of the rules: without the forward, without the pair guard,
+with a load wait of 6 edges, with the pair decided 3 edges ahead and with an orbit
+check that ignores pending restarts.  The state counts and run times are given
+in *sunlight-inj Slot Scheduler Murphi Models*, section 2, and the full list
+of what the models leave out in its section 3.
