@@ -1,0 +1,106 @@
+# ==============================================================================
+# injector.toml    Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/injector.limits.toml"
+design  = "designs/injector.json"
+
+# Folder of the lane's abstract: LEF and Liberty of the placed partition
+[vars]
+lane_views = "build/lane"
+
+[files]
+synth = "build/injector/synth.v"
+def   = "build/injector/final.def"
+gds   = "build/injector/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/injector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/injector_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "lane"
+lef  = "$lane_views/lane.lef"
+gds  = "build/lane/final.gds"
+lib  = { slow = "$lane_views/lane_SS.lib", typical = "$lane_views/lane_TT.lib", fast = "$lane_views/lane_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The scan ports carry no functional data, but every port keeps a delay in
+# every mode, so in the functional mode they take the load port's budget.
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_config_send.req", "u_core_cfg.u_config_receive.ack",
+          "u_core_cfg.u_status_send.req", "u_apb_regs.u_status_receive.ack",
+          "u_core_cfg.loaded"]
+reason = "four-phase requests and acknowledges, and the loaded flag, between pclk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*/cfg_ack", "u_lane*/cfg_loaded", "u_lane*/sts_req"]
+reason = "each lane's acknowledge, loaded flag and status request from its tx_clk into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_config_send.held", "u_core_cfg.u_status_send.held"]
+reason = "configuration and status words held still while their request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane*/sts_data"]
+reason = "each lane's status snapshot, held still while its request is up"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "raw reset pins into the core and APB reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode holds both reset synchronizers released in shift mode"
+
+[[crossing]]
+scheme = "other"
+from   = ["tx_rst*_n"]
+reason = "raw transmit reset pins, each wired to its lane's own reset synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
