@@ -32,7 +32,7 @@ model-test:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test signoff-function lane-ci lane-equiv early check-floorplan-ci
+ci: model-test signoff-function lane-ci lane-equiv lane-equiv-negative early check-floorplan-ci
 	@echo "ci: every step passed"
 
 test: ci

@@ -72,6 +72,35 @@ lane-place: lane-pins
 	@cat $(LANE_BUILD)/place/summary.txt
 
 # ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+# The netlist is written after scan stitching and port buffering.  Scan is
+# held off (scan_en low) and scan_out is removed on both sides, because the
+# RTL ties it low.  The negative case swaps one gate in front of an encoder
+# flop, and the check must find the difference.
+
+LANE_EQUIV      := $(LANE_BUILD)/equiv
+LANE_EQUIV_ARGS := EQUIV_TOP=lane EQUIV_RTL="$(LANE_RTL)" EQUIV_HINTS=$(LANE_BUILD)/synth/stages \
+                   EQUIV_CLOCKS="core_clk tx_clk" EQUIV_HELD="scan_en=0" EQUIV_REMOVED="scan_out"
+
+.PHONY: lane-netlist lane-equiv lane-equiv-negative
+
+lane-netlist: lane-place
+	@mkdir -p $(LANE_EQUIV)
+	env LANE_IN=$(LANE_BUILD)/place.odb LANE_NETLIST=$(LANE_BUILD)/place.v \
+	    LANE_PROOF_NETLIST=$(LANE_EQUIV)/place_no_scan_out.v \
+	    $(PNR) flow/lane/netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1 || { tail -n 20 $(LANE_EQUIV)/netlist.log; exit 1; }
+
+lane-equiv: lane-netlist
+	env $(LANE_EQUIV_ARGS) EQUIV_NETLIST=$(LANE_EQUIV)/place_no_scan_out.v EQUIV_DIR=$(LANE_EQUIV)/proof $(EQUIV)
+
+lane-equiv-negative: lane-netlist
+	$(PYTHON) tests/cases/equiv/break_netlist.py $(LANE_EQUIV)/place_no_scan_out.v $(LANE_EQUIV)/broken.v u_encoder
+	status=0; env $(LANE_EQUIV_ARGS) EQUIV_NETLIST=$(LANE_EQUIV)/broken.v EQUIV_DIR=$(LANE_EQUIV)/negative $(EQUIV) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lane-equiv-negative: exit $$status, where a difference was expected"; exit 1; fi
+	@echo "lane-equiv-negative: the check found the broken gate, as it must"
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 
