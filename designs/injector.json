@@ -159,6 +159,9 @@
       "+test=orbit",
       "+test=reload",
       "+test=apb_cut"
+    ],
+    "data": [
+      "tests/cases/encode_vectors.txt"
     ]
   },
   "spec": "doc/spec.rst",
