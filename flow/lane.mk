@@ -1,19 +1,23 @@
 # ==============================================================================
-# lane.mk    Lane partition from RTL to placement
+# lane.mk    Lane partition from RTL to hand-off views
 # ==============================================================================
 # Each stage saves its database in build/lane and keeps a digest of what it
 # read: the content of its scripts, constraints and input database, and the
 # tool versions.  A stage whose digest is unchanged is skipped, whatever the
 # files' dates.
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-place lane-ci \
-        lane-early lane-picture
+.PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-place lane-cts \
+        lane-route lane-finish lane-views lane-ci lane-early lane-picture \
+        lane-routed-picture
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANE_BUILD   := $(BUILD)/lane
 LANE_RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lane.json"))["files"]))')
 LANE_KIT     := flow/common/kit.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
 LANE_SDC     := constraints/lane_func.sdc /opt/signoff/sdc.tcl
+LANE_CORNERS := flow/common/corners.tcl $(PLATFORM_DIR)/setRC.tcl
+LANE_MODES   := constraints/lane_func.sdc constraints/lane_shift.sdc /opt/signoff/sdc.tcl
+LANE_REPORT  := flow/common/report.tcl flow/common/scene_report.tcl
 
 export PLATFORM_DIR THREADS
 
@@ -101,6 +105,77 @@ lane-equiv-negative: lane-netlist
 	@echo "lane-equiv-negative: the check found the broken gate, as it must"
 
 # ------------------------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------------------------
+
+lane-cts: lane-place
+	$(call lane_stage,cts,$(LANE_BUILD)/place.odb $(LANE_CORNERS) $(LANE_MODES) $(LANE_REPORT) flow/lane/cts.tcl,\
+	    $(LANE_BUILD)/cts.odb,\
+	    env LANE_IN=$(LANE_BUILD)/place.odb LANE_OUT=$(LANE_BUILD)/cts.odb LANE_REPORTS=$(LANE_BUILD)/cts $(PNR) flow/lane/cts.tcl)
+	@cat $(LANE_BUILD)/cts/summary.txt $(LANE_BUILD)/cts/scenes.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+lane-route: lane-cts
+	$(call lane_stage,route,$(LANE_BUILD)/cts.odb $(LANE_CORNERS) $(LANE_MODES) flow/common/extract.tcl \
+	        flow/common/scene_report.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/lane/route.tcl flow/lane/targets.tcl,\
+	    $(LANE_BUILD)/route.odb,\
+	    env LANE_IN=$(LANE_BUILD)/cts.odb LANE_OUT=$(LANE_BUILD)/route.odb LANE_REPORTS=$(LANE_BUILD)/route $(PNR) flow/lane/route.tcl)
+	@cat $(LANE_BUILD)/route/scenes.txt
+
+# ------------------------------------------------------------------------------
+# Fill, final database and GDS
+# ------------------------------------------------------------------------------
+# The GDS takes each cell's layout from the kit's GDS files, with the pins
+# and their labels on the datatypes of the platform's layer map.
+
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+lane-finish: lane-route
+	$(call lane_stage,finish,$(LANE_BUILD)/route.odb flow/common/corners.tcl flow/lane/finish.tcl,$(LANE_BUILD)/final.odb,\
+	    env LANE_IN=$(LANE_BUILD)/route.odb LANE_OUT=$(LANE_BUILD)/final.odb LANE_REPORTS=$(LANE_BUILD)/finish \
+	    $(PNR) flow/lane/finish.tcl)
+	$(call lane_stage,gds,$(LANE_BUILD)/final.def $(LANE_LEFS) $(LANE_GDS) $(LANE_LYT) flow/common/stream_gds.py,$(LANE_BUILD)/final.gds,\
+	    $(KLAYOUT_PYTHON) flow/common/stream_gds.py $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds $(LANE_LYT) \
+	    $(LANE_LEFS) -- $(LANE_GDS))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# A Liberty model and SPEF for each corner, each in a session of its own,
+# then the abstract, netlist and both modes' constraints.  The models are
+# timed without the inputs' driving cell: the top's drivers stand there.
+
+LANE_VIEWS := $(LANE_BUILD)/views
+
+$(LANE_BUILD)/model_func.sdc: constraints/lane_func.sdc
+	@mkdir -p $(LANE_BUILD)
+	sed '/^set_driving_cell/d' $< > $@
+
+LANE_VIEW_INPUTS := $(LANE_BUILD)/final.odb $(LANE_CORNERS) $(LANE_BUILD)/model_func.sdc flow/common/extract.tcl \
+                    $(PLATFORM_DIR)/rcx_patterns.rules flow/lane/views.tcl
+LANE_VIEW_ENV    := env LANE_IN=$(LANE_BUILD)/final.odb LANE_VIEWS=$(LANE_VIEWS) LANE_MODEL_SDC=$(LANE_BUILD)/model_func.sdc
+
+lane-views: lane-finish $(LANE_BUILD)/model_func.sdc
+	@mkdir -p $(LANE_VIEWS)
+	$(call lane_stage,views_SS,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/lane_SS.lib,\
+	    $(LANE_VIEW_ENV) SESSION_CORNERS=SS $(PNR) flow/lane/views.tcl)
+	$(call lane_stage,views_TT,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/lane_TT.lib,\
+	    $(LANE_VIEW_ENV) SESSION_CORNERS=TT $(PNR) flow/lane/views.tcl)
+	$(call lane_stage,views_FF,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/lane_FF.lib,\
+	    $(LANE_VIEW_ENV) SESSION_CORNERS=FF $(PNR) flow/lane/views.tcl)
+	$(call lane_stage,handoff,$(LANE_BUILD)/final.odb $(LANE_CORNERS) $(LANE_MODES) flow/lane/handoff.tcl,$(LANE_VIEWS)/lane.lef,\
+	    env LANE_IN=$(LANE_BUILD)/final.odb LANE_VIEWS=$(LANE_VIEWS) $(PNR) flow/lane/handoff.tcl)
+	cp $(LANE_BUILD)/final.gds $(LANE_VIEWS)/lane.gds
+	@grep -h "^views:" $(LANE_BUILD)/views_*.log
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 
@@ -112,6 +187,10 @@ lane-ci: lane-place lane-early check-floorplan-lane check-floorplan-negative
 lane-picture: lane-place
 	PICTURE_DEF=$(LANE_BUILD)/place.def PICTURE_PNG=doc/figures/lane_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+lane-routed-picture: lane-finish
+	PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE_PNG=doc/figures/lane_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LANE_BUILD)/routed_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check

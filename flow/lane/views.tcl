@@ -1,0 +1,65 @@
+# ==============================================================================
+# views.tcl    Lane timing model and parasitics at one corner
+# ==============================================================================
+# One session for each corner: with several loaded, every model would get
+# the slow corner's clock-to-output and hide hold misses at the top.
+
+source flow/common/corners.tcl
+source flow/common/extract.tcl
+
+set corner [lindex $corners 0]
+set views  $::env(LANE_VIEWS)
+
+read_db $::env(LANE_IN)
+source $platform/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# A routed lane is extracted with the kit's rules.  An unrouted one, for an
+# early model, is estimated from the placement.
+
+proc is_routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[is_routed]} {
+    extract_routed $views/lane_$corner.spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+# The constraints are the functional ones without the driving cell of the
+# inputs, whose delay the model would count into every arc, the clock ports
+# too.  The top's own drivers take its place there.
+
+set ::clock_tree_built 1
+read_sdc $::env(LANE_MODEL_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name lane_$corner -cell_name lane $views/lane_$corner.lib
+
+report_clock_latency -digits 1
+
+# Largest slew at a register clock pin, which sign-off holds to 60 ps at TT
+set worst 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    foreach edge {rise fall} {
+        set slew [expr {[$pin slew $edge max] * 1e12}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+puts [format "views: clock pin slew at %s at most %.1f ps (%s)" $corner $worst $worst_pin]
