@@ -1,0 +1,294 @@
+# ==============================================================================
+# targets.mk    Own checks of the targets that sign-off leaves out
+# ==============================================================================
+# Every check reads the routed databases by default.  Each input is a
+# variable, so a check can be pointed at another database, as in
+#   make check-cells LANE_FINAL_DEF=build/lane/place.def TOP_FINAL_DEF=...
+# Each check has a negative target that feeds it a bad input and passes only
+# if the check fails on it.
+
+include tools/xcheck.mk
+
+.PHONY: signoff signoff-scripts signoff-scripts-negative \
+        check-clocks check-clocks-negative offset-table offset-table-negative \
+        check-cells check-cells-negative \
+        flat-timing flat-timing-negative scan-shift scan-shift-negative \
+        xcheck xcheck-negative placed-netlists
+
+TARGETS_BUILD   := $(BUILD)/targets
+TARGETS_THREADS := 2
+SIGNOFF_OUT     := $(BUILD)/signoff
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+LANE_FINAL_DEF  ?= $(BUILD)/lane/final.def
+TOP_FINAL_DEF   ?= $(BUILD)/injector/final.def
+LANE_ABSTRACT   ?= $(INJECTOR_LANE_LEF)
+LANE_FINAL_V    ?= $(SIGNOFF_OUT)/lane/layout/final.v
+TOP_FINAL_V     ?= $(SIGNOFF_OUT)/injector/layout/final.v
+LANE_SPEF_DIR   ?= $(SIGNOFF_OUT)/lane/parasitics
+TOP_SPEF_DIR    ?= $(SIGNOFF_OUT)/injector/parasitics
+HOLD_PREFIX     ?= hold
+
+# Every command runs on two threads, so that runs repeat exactly
+TARGETS_ENV  = env THREADS=$(TARGETS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_ABSTRACT)
+OPENROAD    := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit
+STA         := sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit
+
+# verdict LOG: prints the PASS, FAIL and NOTE lines and the last line of LOG
+define TARGETS_VERDICT
+verdict() { grep -E '^(PASS|FAIL|NOTE|     )' $$1 || true; tail -n 1 $$1; }
+endef
+
+# expect_failure LOG NAME PATTERN: the check must have failed with PATTERN
+define TARGETS_EXPECT_FAILURE
+expect_failure() { \
+  if ! grep -qE "$$3" $$1; then \
+    echo "$$2: the check did not fail as expected (no '$$3' in $$1)"; tail -n 5 $$1; return 1; \
+  fi; \
+  echo "$$2: the check failed on the bad input, as it must"; \
+}
+endef
+
+# ------------------------------------------------------------------------------
+# Sign-off, then the own checks
+# ------------------------------------------------------------------------------
+
+# The top's run follows the lane's, whose verdict it reads.  A failing step
+# does not stop the later ones, so that one run shows every miss.
+signoff:
+	@mkdir -p $(TARGETS_BUILD); rm -f $(TARGETS_BUILD)/signoff.failed
+	signoff run signoff/lane.toml -j $(TARGETS_THREADS) --out $(SIGNOFF_OUT)/lane || touch $(TARGETS_BUILD)/signoff.failed
+	signoff run signoff/injector.toml -j $(TARGETS_THREADS) --out $(SIGNOFF_OUT)/injector || touch $(TARGETS_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory signoff-scripts || touch $(TARGETS_BUILD)/signoff.failed
+	@test ! -f $(TARGETS_BUILD)/signoff.failed || { echo "signoff: a step failed"; exit 1; }
+
+signoff-scripts:
+	@status=0; \
+	for check in check-cells scan-shift xcheck check-clocks offset-table flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff-scripts: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-scripts-negative: check-cells-negative scan-shift-negative xcheck-negative \
+                          check-clocks-negative offset-table-negative flat-timing-negative
+
+# ------------------------------------------------------------------------------
+# Netlists of the placed databases
+# ------------------------------------------------------------------------------
+# For a look at the checks before routing: the scan shift and the timing
+# checks can then be pointed at these with LANE_FINAL_V and TOP_FINAL_V.
+
+placed-netlists:
+	@mkdir -p $(TARGETS_BUILD)/place
+	$(TARGETS_ENV) LANE_LEF= EXPORT_DEF=$(BUILD)/lane/place.def EXPORT_NETLIST=$(TARGETS_BUILD)/place/lane.v \
+	    $(OPENROAD) scripts/export_netlist.tcl > $(TARGETS_BUILD)/place/export_lane.log 2>&1
+	$(TARGETS_ENV) EXPORT_DEF=$(BUILD)/injector/place.def EXPORT_NETLIST=$(TARGETS_BUILD)/place/injector.v \
+	    $(OPENROAD) scripts/export_netlist.tcl > $(TARGETS_BUILD)/place/export_injector.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Threshold mix and hold buffers
+# ------------------------------------------------------------------------------
+
+CELLS_BUILD := $(TARGETS_BUILD)/cells
+
+check-cells:
+	@mkdir -p $(CELLS_BUILD)
+	@$(TARGETS_VERDICT); \
+	$(TARGETS_ENV) HOLD_PREFIX=$(HOLD_PREFIX) CELLS_LANE_DEF=$(LANE_FINAL_DEF) CELLS_TOP_DEF=$(TOP_FINAL_DEF) \
+	    $(OPENROAD) scripts/check_cells.tcl > $(CELLS_BUILD)/check_cells.log 2>&1 || { verdict $(CELLS_BUILD)/check_cells.log; exit 1; }; \
+	verdict $(CELLS_BUILD)/check_cells.log
+
+# Every lane cell moved to SLVT and its logic named as hold buffers
+check-cells-negative:
+	@mkdir -p $(CELLS_BUILD)
+	$(PYTHON) tests/cases/check_cells/bad_cells.py $(LANE_FINAL_DEF) $(CELLS_BUILD)/bad_lane.def \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(HOLD_PREFIX)
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(TARGETS_ENV) HOLD_PREFIX=$(HOLD_PREFIX) CELLS_LANE_DEF=$(CELLS_BUILD)/bad_lane.def CELLS_TOP_DEF=$(TOP_FINAL_DEF) \
+	    $(OPENROAD) scripts/check_cells.tcl > $(CELLS_BUILD)/negative.log 2>&1; then \
+	  echo "check-cells-negative: the check passed a lane of SLVT cells"; exit 1; \
+	fi; \
+	expect_failure $(CELLS_BUILD)/negative.log check-cells-negative "^FAIL slvt_lane" && \
+	expect_failure $(CELLS_BUILD)/negative.log check-cells-negative "^FAIL hold_buffers_lane"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+# The cell models are made from the kit's Liberty, whose functions are the
+# same at every corner.  Clock gates have no function there and are modelled
+# by the script.
+
+SCAN_BUILD := $(TARGETS_BUILD)/scan
+SCAN_LIBS  := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+                $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
+SCAN_SIM   := verilator --binary --timing -j $(TARGETS_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+              --timescale 1ns/1ps --x-initial unique --x-assign unique \
+              --top-module scan_shift_tb -o scan_shift
+SCAN_RUN    = $(PYTHON) scripts/scan_shift.py --cells $(SCAN_BUILD)/cells.v --models tb/models/fakeram7_256x256.sv
+
+$(SCAN_BUILD)/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(SCAN_BUILD)
+	@test $(words $(SCAN_LIBS)) -eq 15 || { echo "scan-shift: $(words $(SCAN_LIBS)) of 15 Liberty files found"; exit 1; }
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	    > $(SCAN_BUILD)/cells.log 2>&1
+
+scan-shift: $(SCAN_BUILD)/cells.v
+	@mkdir -p $(SCAN_BUILD)/good
+	@$(TARGETS_VERDICT); \
+	$(SCAN_RUN) --top $(TOP_FINAL_V) --lane $(LANE_FINAL_V) --out $(SCAN_BUILD)/good \
+	    --build "$(SCAN_SIM) -Mdir $(SCAN_BUILD)/good/obj" > $(SCAN_BUILD)/scan_shift.log 2>&1 || { verdict $(SCAN_BUILD)/scan_shift.log; exit 1; }; \
+	verdict $(SCAN_BUILD)/scan_shift.log
+
+# One scan link of a lane netlist copy tied low, checked against the chains
+# of the good netlist, so every lane's copy of that chain must miss
+scan-shift-negative: $(SCAN_BUILD)/cells.v
+	@mkdir -p $(SCAN_BUILD)/broken
+	$(SCAN_RUN) --top $(TOP_FINAL_V) --lane $(LANE_FINAL_V) --out $(SCAN_BUILD)/broken --build none --trace-only
+	$(PYTHON) tests/cases/scan_shift/break_link.py $(LANE_FINAL_V) $(SCAN_BUILD)/broken/lane.v
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(SCAN_RUN) --top $(TOP_FINAL_V) --lane $(SCAN_BUILD)/broken/lane.v --out $(SCAN_BUILD)/broken \
+	    --table $(SCAN_BUILD)/broken/chains.txt --build "$(SCAN_SIM) -Mdir $(SCAN_BUILD)/broken/obj" \
+	    > $(SCAN_BUILD)/negative.log 2>&1; then \
+	  echo "scan-shift-negative: the check passed a broken chain"; exit 1; \
+	fi; \
+	expect_failure $(SCAN_BUILD)/negative.log scan-shift-negative "^scan_shift: 8 chains failed"
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, four states
+# ------------------------------------------------------------------------------
+
+XCHECK_BUILD := $(TARGETS_BUILD)/xcheck
+XCHECK_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/injector.json"))["files"]))') \
+                tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_BUILD)/files.f
+	@$(XCHECK_SIM) $(XCHECK_BUILD)/files.f > $(XCHECK_BUILD)/xcheck.log 2>&1 || { grep XCHECK $(XCHECK_BUILD)/xcheck.log | head -n 20; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_BUILD)/xcheck.log || { tail -n 5 $(XCHECK_BUILD)/xcheck.log; exit 1; }
+	@grep '^XCHECK' $(XCHECK_BUILD)/xcheck.log
+
+# The running disparity of the lane encoder loses its reset in a copy of
+# its file, so every PHY word is unknown after reset
+xcheck-negative:
+	@mkdir -p $(XCHECK_BUILD)/negative
+	sed 's/disparity <= 1.b0;//' rtl/lane_encoder.sv > $(XCHECK_BUILD)/negative/lane_encoder.sv
+	@! cmp -s rtl/lane_encoder.sv $(XCHECK_BUILD)/negative/lane_encoder.sv || { echo "xcheck-negative: the edit matched nothing"; exit 1; }
+	@printf '%s\n' $(XCHECK_FILES) | sed 's#^rtl/lane_encoder.sv$$#$(XCHECK_BUILD)/negative/lane_encoder.sv#' > $(XCHECK_BUILD)/negative/files.f
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(XCHECK_SIM) $(XCHECK_BUILD)/negative/files.f > $(XCHECK_BUILD)/negative.log 2>&1; then \
+	  echo "xcheck-negative: the check passed an encoder without reset"; exit 1; \
+	fi; \
+	expect_failure $(XCHECK_BUILD)/negative.log xcheck-negative "XCHECK phy[0-7]_data unknown"
+
+# ------------------------------------------------------------------------------
+# Flat timing sessions
+# ------------------------------------------------------------------------------
+# Each session links the top netlist with the lane netlist under all eight
+# lane instances and reads each level's parasitics of its corner.  A placed
+# database has none: give LANE_SPEF_DIR=none TOP_SPEF_DIR=none.
+
+TIMING_CORNERS := SS FF
+TIMING_MODES   := func shift
+
+# flat_env CORNER MODE [TOP_NETLIST [LANE_NETLIST]]
+flat_env = $(TARGETS_ENV) TARGET_CORNER=$(1) TIMING_MODE=$(2) \
+           TOP_NETLIST=$(or $(3),$(TOP_FINAL_V)) LANE_NETLIST=$(or $(4),$(LANE_FINAL_V)) \
+           TOP_SPEF=$(if $(filter none,$(TOP_SPEF_DIR)),none,$(TOP_SPEF_DIR)/$(1).spef) \
+           LANE_SPEF=$(if $(filter none,$(LANE_SPEF_DIR)),none,$(LANE_SPEF_DIR)/$(1).spef)
+
+# ------------------------------------------------------------------------------
+# Insertion delay, skew and clock slew
+# ------------------------------------------------------------------------------
+
+CLOCKS_BUILD := $(TARGETS_BUILD)/clocks
+
+check-clocks:
+	@mkdir -p $(CLOCKS_BUILD)
+	@$(TARGETS_VERDICT); status=0; \
+	$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	echo "check-clocks: $(corner) $(mode)"; \
+	$(call flat_env,$(corner),$(mode)) $(STA) scripts/check_clocks.tcl \
+	    > $(CLOCKS_BUILD)/$(corner)_$(mode).log 2>&1 || status=1; \
+	verdict $(CLOCKS_BUILD)/$(corner)_$(mode).log;)) \
+	exit $$status
+
+# One lane register's clock delayed by a chain of delay cells, and a
+# clock-path slew limit of 1 ps
+check-clocks-negative:
+	@mkdir -p $(CLOCKS_BUILD)/negative
+	$(PYTHON) tests/cases/delay_pin.py $(LANE_FINAL_V) $(CLOCKS_BUILD)/negative/lane.v '^\\u_in\.' CLK 400
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(call flat_env,SS,func,,$(CLOCKS_BUILD)/negative/lane.v) CLOCKS_EXTRA_SDC=tests/cases/check_clocks/slew_limit.sdc \
+	    $(STA) scripts/check_clocks.tcl \
+	    > $(CLOCKS_BUILD)/negative.log 2>&1; then \
+	  echo "check-clocks-negative: the check passed a late register clock"; exit 1; \
+	fi; \
+	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew .*u_lane[0-7]/u_in\." && \
+	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL clock_slew "
+
+# ------------------------------------------------------------------------------
+# Offset table of the scheduled groups
+# ------------------------------------------------------------------------------
+
+OFFSET_BUILD := $(TARGETS_BUILD)/offsets
+OFFSET_DOC   ?= doc/offsets.rst
+
+# offsets DIR DOC [TOP_NETLIST]: measures both corners, then writes the table
+define OFFSET_RUN
+offsets() { \
+  for corner in $(TIMING_CORNERS); do \
+    $(call flat_env,$$corner,func,$${3:-$(TOP_FINAL_V)}) OFFSET_OUT=$$1/$$corner.tsv $(STA) scripts/offset_table.tcl \
+        > $$1/$$corner.log 2>&1 || { tail -n 3 $$1/$$corner.log; return 1; }; \
+  done; \
+  $(PYTHON) scripts/offset_table.py $$1/SS.tsv $$1/FF.tsv $$2 $${3:-$(TOP_FINAL_V)} $(LANE_FINAL_V) \
+      $(foreach corner,$(TIMING_CORNERS),$(if $(filter none,$(TOP_SPEF_DIR)),,$(TOP_SPEF_DIR)/$(corner).spef $(LANE_SPEF_DIR)/$(corner).spef)); \
+}
+endef
+
+offset-table:
+	@mkdir -p $(OFFSET_BUILD)
+	@$(OFFSET_RUN); offsets $(OFFSET_BUILD) $(OFFSET_DOC)
+
+# One memory's clock pin delayed by a chain of delay cells
+offset-table-negative:
+	@mkdir -p $(OFFSET_BUILD)/negative
+	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(OFFSET_BUILD)/negative/injector.v 'u_sram' clk 12
+	@$(TARGETS_EXPECT_FAILURE); $(OFFSET_RUN); \
+	if offsets $(OFFSET_BUILD)/negative $(OFFSET_BUILD)/negative/offsets.rst $(OFFSET_BUILD)/negative/injector.v \
+	    > $(OFFSET_BUILD)/negative.log 2>&1; then \
+	  echo "offset-table-negative: the check passed a late memory clock"; exit 1; \
+	fi; \
+	expect_failure $(OFFSET_BUILD)/negative.log offset-table-negative "mem_sram .*u_bank0/u_sram/clk at SS"
+
+# ------------------------------------------------------------------------------
+# Setup and hold across both levels
+# ------------------------------------------------------------------------------
+
+FLAT_BUILD := $(TARGETS_BUILD)/flat
+
+flat-timing:
+	@$(TARGETS_VERDICT); status=0; \
+	$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	mkdir -p $(FLAT_BUILD)/$(corner)_$(mode); \
+	echo "flat-timing: $(corner) $(mode)"; \
+	$(call flat_env,$(corner),$(mode)) TIMING_REPORTS=$(FLAT_BUILD)/$(corner)_$(mode) $(STA) scripts/flat_timing.tcl \
+	    > $(FLAT_BUILD)/$(corner)_$(mode).log 2>&1 || status=1; \
+	verdict $(FLAT_BUILD)/$(corner)_$(mode).log;)) \
+	exit $$status
+
+# A chain of delay cells in front of a lane register's data input
+flat-timing-negative:
+	@mkdir -p $(FLAT_BUILD)/negative
+	$(PYTHON) tests/cases/delay_pin.py $(LANE_FINAL_V) $(FLAT_BUILD)/negative/lane.v '^\\u_in\.' D 200
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(call flat_env,SS,func,,$(FLAT_BUILD)/negative/lane.v) TIMING_REPORTS=$(FLAT_BUILD)/negative \
+	    $(STA) scripts/flat_timing.tcl > $(FLAT_BUILD)/negative.log 2>&1; then \
+	  echo "flat-timing-negative: the check passed a 200-cell path"; exit 1; \
+	fi; \
+	expect_failure $(FLAT_BUILD)/negative.log flat-timing-negative "^FAIL setup +core_clk" && \
+	expect_failure $(FLAT_BUILD)/negative/setup_core_clk.rpt flat-timing-negative "delay_pin_0"
