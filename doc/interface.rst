@@ -433,6 +433,11 @@ announces it has passed the lane's synchronizer.  Its natural start is the
 word after it becomes visible.  A frame starts at the later of its natural
 start and the end of the previous frame, and its wait w is the number of
 words between its natural start and its actual start.  The transmit side
+decides on one frame per word, so when two frames become visible at the same
+word and the first is dropped, the second is decided one word later and has
+w = 1, whatever held it.  Its wait is counted this way because a frame that
+started one word late would leave a latency one word above the minimum.  The
+transmit side
 keeps no queue of frames, so a frame that would wait too long is dropped.  The
 rule is given below.
 

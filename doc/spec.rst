@@ -439,7 +439,10 @@ for thousands of crossings.  The side therefore allows a wait of one word in
 steady state and drops a frame whole at a wait of two, counting it.  When a
 frame with the phase restart flag becomes visible, and after a transmit reset
 or a FIFO clear, the lane is in resync and drops every frame that would wait
-at all, until one starts at its natural start.  The frame with the phase
+at all, until one starts at its natural start.  The side decides on one
+frame per word, so a frame that became visible at the same word as a frame
+that is dropped has waited one word and is dropped too in resync.  The frame
+with the phase
 restart flag is often dropped by that rule, so the lane keeps the flag and
 sets header flag [2] on the next frame that it sends.  The header latency is
 then set by the pipeline and the synchronizer phase, plus at most one word,
