@@ -83,3 +83,52 @@ def test_jitter_at_ten_times_drops_nothing():
         starter.offer(edge + 1, 0)
     assert starter.dropped == 0
     assert starter.sent == 1900
+
+
+# ----------------------------------------------------------------------------
+# One decision per word
+# ----------------------------------------------------------------------------
+
+def test_frame_seen_with_a_dropped_frame_waits_one_word():
+    # review cases M1 and M2: the second frame is dropped in resync
+    starter = TxStart()
+    offer_all(starter, [0, 10])
+    assert starter.offer(19, FLAG_RESTART) is None
+    assert starter.offer(19, 0) is None
+    assert starter.dropped == 2 and starter.resync is True
+    assert starter.offer(29, 0) == 30
+    assert starter.resync is False
+
+
+def test_frame_seen_at_the_drop_word_waits_one_word():
+    # the flagged frame waits for the frame on the wire and is dropped at
+    # word 20, so a frame seen at word 20 is decided at word 21
+    starter = TxStart()
+    offer_all(starter, [0, 10])
+    assert starter.offer(19, FLAG_RESTART) is None
+    assert starter.offer(20, 0) is None
+    assert starter.offer(30, 0) == 31
+
+    later = TxStart()
+    offer_all(later, [0, 10])
+    assert later.offer(19, FLAG_RESTART) is None
+    assert later.offer(21, 0) == 22
+    assert later.dropped == 1
+
+
+def test_second_frame_of_a_word_waits_for_the_first():
+    starter = TxStart()
+    starter.reset()
+    assert starter.offer(5, 0) == 6
+    assert starter.offer(5, 0) is None
+    assert starter.offer(15, 0) == 16
+    assert starter.sent == 2 and starter.dropped == 1
+
+
+def test_steady_state_drops_both_frames_behind_the_wire():
+    starter = TxStart()
+    assert starter.offer(0, 0) == 1
+    assert starter.offer(8, 0) is None
+    assert starter.offer(8, 0) is None
+    assert starter.offer(18, 0) == 19
+    assert starter.dropped == 2
