@@ -23,6 +23,14 @@ typedef struct {
   bit  restart;
 } read_slot_t;
 
+typedef struct {
+  real header_ns;
+  int  bx;
+  int  flags;
+  int  first_row;
+  int  second_row;
+} header_seen_t;
+
 class frame_board;
 
   frame_book     book;
@@ -65,6 +73,18 @@ class frame_board;
   int  outside_frames [8];
   int  realigned_frames [8];
 
+  // First frame sent after a given time, with the rows of its halves
+  real watch_ns [8];
+  int  watch_bx [8];
+  bit  watched [8];
+  real watched_ns [8];
+  int  watched_bx [8];
+  int  watched_flags [8];
+  int  watched_first_row [8];
+  int  watched_second_row [8];
+  int  passed_first_row;
+  int  passed_second_row;
+
   // Header latency, less the word delay
   bit  latency_on;
   real latency_min;
@@ -75,10 +95,15 @@ class frame_board;
   real lane_latency_min [8];
   real lane_latency_max [8];
 
+  // Recent reads and headers for the start rule check
+  read_slot_t   read_log [8][$];
+  header_seen_t header_log [8][$];
+
   function new();
     book = new();
     for (int lane = 0; lane < 8; lane++) begin
       tx_period_ns[lane] = 2.495;
+      watched[lane]      = 1;
       clear_counts(lane);
     end
     latency_min = 1.0e9;
@@ -163,6 +188,9 @@ class frame_board;
     expected[lane].push_back(entry);
     while (expected[lane].size() > 400)
       void'(expected[lane].pop_front());
+    read_log[lane].push_back(entry);
+    while (read_log[lane].size() > 64)
+      void'(read_log[lane].pop_front());
   endfunction
 
   function void note_restart(input real now_ns);
@@ -253,6 +281,8 @@ class frame_board;
     string state_why;
 
     new_slip = slip[lane];
+    passed_first_row  = -1;
+    passed_second_row = -1;
     if (!config_entry.play) begin
       why = "playback is off in that configuration";
       return 0;
@@ -340,6 +370,8 @@ class frame_board;
         return 0;
       end
     end
+    passed_first_row  = first_row;
+    passed_second_row = second_row;
     return 1;
   endfunction
 
@@ -362,6 +394,7 @@ class frame_board;
     string      why;
     string      first_why;
     read_slot_t slot_entry;
+    header_seen_t seen;
 
     frames[lane]++;
     if (measure[lane])
@@ -401,12 +434,19 @@ class frame_board;
     end
 
     // Read slot from the timing model
+    // Two restarts a few edges apart can leave two reads of one BX, of which
+    // the lane sends at most one, so the read whose latency is nearest the
+    // lane's last one is taken.
     have_slot = 0;
     found     = -1;
     for (int i = 0; i < expected[lane].size(); i++)
       if (expected[lane][i].bx == bx && expected[lane][i].read_ns < header_ns - 4.0) begin
-        found = i;
-        break;
+        if (found < 0)
+          found = i;
+        else if (latency_last_valid[lane] && expected[lane][i].read_ns - expected[lane][found].read_ns < 30.0
+                 && nearness(lane, header_ns - expected[lane][i].read_ns)
+                    < nearness(lane, header_ns - expected[lane][found].read_ns))
+          found = i;
       end
     if (found >= 0) begin
       for (int i = 0; i < found; i++)
@@ -445,6 +485,24 @@ class frame_board;
       slip[lane] = best_slip;
     unseen[lane] = 0;
 
+    seen.header_ns  = header_ns;
+    seen.bx         = bx;
+    seen.flags      = flags;
+    seen.first_row  = passed ? passed_first_row : -1;
+    seen.second_row = passed ? passed_second_row : -1;
+    header_log[lane].push_back(seen);
+    while (header_log[lane].size() > 64)
+      void'(header_log[lane].pop_front());
+
+    if (!watched[lane] && header_ns > watch_ns[lane] && (watch_bx[lane] < 0 || watch_bx[lane] == bx)) begin
+      watched[lane]            = 1;
+      watched_ns[lane]         = header_ns;
+      watched_bx[lane]         = bx;
+      watched_flags[lane]      = flags;
+      watched_first_row[lane]  = passed ? passed_first_row : -1;
+      watched_second_row[lane] = passed ? passed_second_row : -1;
+    end
+
     // Header latency, less the word delay
     if (have_slot) begin
       latency = header_ns - slot_entry.read_ns;
@@ -473,6 +531,13 @@ class frame_board;
     end
   endfunction
 
+  // Distance of a latency from the lane's last one, at the current delay
+  function real nearness(input int lane, input real latency);
+    real difference;
+    difference = latency - current_delay(lane) * tx_period_ns[lane] - latency_last[lane];
+    return difference < 0.0 ? -difference : difference;
+  endfunction
+
   // Header latency less word delay, per lane
   function void latency_snapshot(output real value [8]);
     for (int lane = 0; lane < 8; lane++)
@@ -491,6 +556,194 @@ class frame_board;
         tb_fail($sformatf("%0s: lane %0d header latency %0.3f ns less delay, %0.3f ns before, not within one word",
                           what, lane, later[lane], earlier[lane]));
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transmit start rule around a restart
+  // ---------------------------------------------------------------------------
+
+  // The ports do not show when a frame becomes visible, so its natural header
+  // edge is taken as the first tx_clk edge at least K after its first-half
+  // access.  Every frame sent in these runs started at its natural start, so
+  // K lies above the longest latency less one word and at most the shortest.
+  // A read whose edge falls within 3 ps of either bound meets the
+  // synchronizer at the same time as the tx_clk edge, so both outcomes are
+  // tried for it.  Reads are replayed from the last frame sent before from_ns
+  // through the start rule, one decision per word, and the headers on the
+  // port must be exactly the frames that the rule sends, each at its word.
+  // The frame sent first from the last restart read on is returned.
+  function bit start_rule_check(input int lane, input real from_ns, input string what, output int drops,
+                                output header_seen_t first_after);
+    real          period;
+    real          low;
+    real          high;
+    real          limit_ns;
+    real          reference_ns;
+    real          anchor_read_ns;
+    int           anchor;
+    int           early;
+    int           late;
+    int           naturals [$];
+    int           choices [$];
+    string        why;
+    string        first_why;
+    read_slot_t   reads [$];
+
+    drops       = 0;
+    first_after = '{default: 0};
+    period      = tx_period_ns[lane];
+    low         = latency_max - period - 0.003;
+    high        = latency_min + 0.003;
+    limit_ns    = $realtime - 40.0;
+    if (latency_count == 0 || low >= high) begin
+      tb_fail($sformatf("%0s: lane %0d has no consistent latency window for the start rule (%0.3f to %0.3f ns)", what,
+                        lane, latency_min, latency_max));
+      return 0;
+    end
+
+    // Last frame sent before the restarts, and its read
+    anchor = -1;
+    foreach (header_log[lane][i])
+      if (header_log[lane][i].header_ns < from_ns)
+        anchor = i;
+    if (anchor < 0) begin
+      tb_fail($sformatf("%0s: lane %0d sent no frame before the restarts", what, lane));
+      return 0;
+    end
+    reference_ns   = header_log[lane][anchor].header_ns;
+    anchor_read_ns = -1.0;
+    foreach (read_log[lane][i])
+      if (read_log[lane][i].bx == header_log[lane][anchor].bx && read_log[lane][i].read_ns < reference_ns - 4.0)
+        anchor_read_ns = read_log[lane][i].read_ns;
+    if (anchor_read_ns < 0.0) begin
+      tb_fail($sformatf("%0s: lane %0d frame of BX %0d before the restarts has no read", what, lane,
+                        header_log[lane][anchor].bx));
+      return 0;
+    end
+
+    // Reads after it whose frames are on the port by now, with their
+    // natural header word counted from the anchor's header
+    foreach (read_log[lane][i])
+      if (read_log[lane][i].read_ns > anchor_read_ns && read_log[lane][i].read_ns < limit_ns) begin
+        reads.push_back(read_log[lane][i]);
+        early = $ceil((read_log[lane][i].read_ns + low - reference_ns) / period);
+        late  = $ceil((read_log[lane][i].read_ns + high - reference_ns) / period);
+        if (late - early > 1) begin
+          tb_fail($sformatf("%0s: lane %0d latency window %0.3f to %0.3f ns is wider than a word", what, lane,
+                            low, high));
+          return 0;
+        end
+        naturals.push_back(late);
+        if (late != early)
+          choices.push_back(naturals.size() - 1);
+      end
+    if (choices.size() > 4) begin
+      tb_fail($sformatf("%0s: lane %0d has %0d reads at a synchronizer race, too many to replay", what, lane,
+                        choices.size()));
+      return 0;
+    end
+
+    // Every outcome of the races, until one matches the port
+    for (int mask = 0; mask < (1 << choices.size()); mask++) begin
+      int tried [$];
+      tried = naturals;
+      foreach (choices[c])
+        if (mask[c])
+          tried[choices[c]]--;
+      if (replay(lane, reads, tried, reference_ns, anchor + 1, limit_ns + low, drops, first_after, why))
+        return 1;
+      if (mask == 0)
+        first_why = why;
+    end
+    tb_fail($sformatf("%0s: lane %0d %0s", what, lane, first_why));
+    return 0;
+  endfunction
+
+  // One replay of the start rule against the headers seen
+  function bit replay(input int lane, input read_slot_t reads [$], input int naturals [$], input real reference_ns,
+                      input int header_index, input real until_ns, output int drops,
+                      output header_seen_t first_after, output string why);
+    int           last_restart;
+    int           visible;
+    int           decided;
+    int           start;
+    int           last_start;
+    int           last_decision;
+    int           allowed;
+    bit           in_resync;
+    bit           found_first;
+    bit           matched_header;
+    real          predicted_ns;
+    header_seen_t header;
+
+    drops         = 0;
+    found_first   = 0;
+    last_restart  = -1;
+    in_resync     = 0;
+    last_start    = 0;
+    last_decision = -1;
+    foreach (reads[i])
+      if (reads[i].restart)
+        last_restart = i;
+    foreach (reads[i]) begin
+      if (reads[i].restart)
+        in_resync = 1;
+      visible = naturals[i] - 1;
+      decided = visible > last_decision + 1 ? visible : last_decision + 1;
+      start   = decided + 1 > last_start + 10 ? decided + 1 : last_start + 10;
+      allowed = in_resync ? 0 : 1;
+      if (start - visible - 1 > allowed) begin
+        drops++;
+        last_decision = decided > visible + allowed + 1 ? decided : visible + allowed + 1;
+        continue;
+      end
+      in_resync     = 0;
+      last_start    = start;
+      last_decision = start - 1;
+
+      // On the port at that word, with no other header before it
+      predicted_ns = reference_ns + start * tx_period_ns[lane];
+      if (predicted_ns >= until_ns)
+        break;
+      matched_header = 0;
+      while (header_index < header_log[lane].size()
+             && header_log[lane][header_index].header_ns < predicted_ns + 0.004) begin
+        header = header_log[lane][header_index++];
+        if (header.bx == reads[i].bx && header.header_ns > predicted_ns - 0.004) begin
+          matched_header = 1;
+          break;
+        end
+        why = $sformatf("sent BX %0d at %0.3f ns, which the start rule drops or starts at another word", header.bx,
+                        header.header_ns);
+        return 0;
+      end
+      if (!matched_header) begin
+        why = $sformatf("did not send BX %0d (read at %0.3f ns) at %0.3f ns, where the start rule starts it",
+                        reads[i].bx, reads[i].read_ns, predicted_ns);
+        return 0;
+      end
+      if (i >= last_restart && last_restart >= 0 && !found_first) begin
+        found_first = 1;
+        first_after = header;
+      end
+    end
+    if (header_index < header_log[lane].size() && header_log[lane][header_index].header_ns < until_ns - 0.004) begin
+      why = $sformatf("sent BX %0d at %0.3f ns, which the start rule does not send", header_log[lane][header_index].bx,
+                      header_log[lane][header_index].header_ns);
+      return 0;
+    end
+    if (!found_first) begin
+      why = "sent no frame after the restarts";
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Record the first frame after a time, of one BX or of any (-1)
+  function void watch(input int lane, input real from_ns, input int bx);
+    watch_ns[lane] = from_ns;
+    watch_bx[lane] = bx;
+    watched[lane]  = 0;
   endfunction
 
   // Frame cut by a transmit reset: its slot is used up

@@ -92,6 +92,12 @@ class frame_book;
       release_held();
   endfunction
 
+  // Undecided partners that a run has read back as lone writes
+  function void settle_alone(input int count);
+    ambiguous -= count;
+    alone     += count;
+  endfunction
+
   // Beats near a core reset may be lost
   function void uncertain_since(input real since_ns);
     if (held_valid) begin

@@ -15,7 +15,9 @@ module injector_tb;
   logic        core_clk;
   logic        pclk;
   logic [7:0]  tx_clk;
-  logic        scan_clk = 1'b0;
+  logic        scan_clk;
+  logic        scan_follow = 1'b0;
+  logic        test_mode = 1'b0;
   logic        core_rst_n;
   logic        presetn;
   logic [7:0]  tx_rst_n;
@@ -39,6 +41,9 @@ module injector_tb;
 
   tb_clock u_core_clock (.index(0), .clk(core_clk));
   tb_clock u_pclk_clock (.index(1), .clk(pclk));
+
+  // scan_clk runs only in the test mode step, in step with pclk
+  assign scan_clk = scan_follow & pclk;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     tb_clock u_tx_clock (.index(2 + i), .clk(tx_clk[i]));
@@ -96,7 +101,7 @@ module injector_tb;
     .phy7_data    (phy_data[7]),
     .scan_clk     (scan_clk),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (36'd0),
     .scan_out     (scan_out)
   );
@@ -355,13 +360,18 @@ module injector_tb;
         loads.push_pair(link, row, tag_of_row(link, row, shift_link5));
   endfunction
 
+  // Window index of a BX on a link
+  function automatic int index_of(input int link, input int bx);
+    return ((bx - window_reg - offset_reg[link]) % BX_COUNT + BX_COUNT) % BX_COUNT;
+  endfunction
+
   // Window index that a link reads now
   function automatic int index_now(input int link);
     int slot;
     int bx;
     if (!u_ttc.schedule_at(u_ttc.edge_count, slot, bx))
       return -1;
-    return ((bx - window_reg - offset_reg[link]) % BX_COUNT + BX_COUNT) % BX_COUNT;
+    return index_of(link, bx);
   endfunction
 
   task automatic wait_crossings(input int count);
@@ -789,7 +799,7 @@ module injector_tb;
     bit [31:0] data;
     plan_nondefault();
     start_traffic(rows_plan);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       string what = $sformatf("APB reset %0d", round);
       wait_frames(4, what);
       latency_snapshot(earlier);
@@ -798,7 +808,12 @@ module injector_tb;
 
       // A read started in reset waits and returns the reset value
       fork
-        assert_apb_reset(40.0 + $urandom % 30);
+        if (round < 3)
+          assert_apb_reset(40.0 + $urandom % 30);
+        else if (round == 3)
+          apb_reset_over_tx_reset(what);
+        else
+          apb_reset_inside_tx_reset(what);
         if (round == 0) begin
           #(12.0);
           apb_read(WINDOW_START, data);
@@ -816,7 +831,7 @@ module injector_tb;
       end else if (round == 1) begin
         apb_access(1, WORD_DELAY0 + 12, 5, 1, data);
         delay_plan[3] = 5;
-      end else begin
+      end else if (round == 2) begin
         // Reset values in use: play at window start 0 and word delay 0
         apb_access(1, CTRL, PLAY | LOAD, 1, data);
         set_awaiting();
@@ -839,6 +854,51 @@ module injector_tb;
       latency_compare(earlier, what);
       check_readback(what);
     end
+  endtask
+
+  // presetn held over a transmit reset of every lane
+  // No configuration transfer is in flight when presetn asserts, and none
+  // starts in reset, so the lanes leave their reset unloaded and must send
+  // nothing but idle words until presetn has ended.
+  task automatic apb_reset_over_tx_reset(input string what);
+    real released_ns;
+    fork
+      assert_apb_reset(700.0);
+      begin
+        #(100.0);
+        for (int lane = 0; lane < 8; lane++)
+          board.tx_reset(lane);
+        tx_rst_n = '0;
+        #(RESET_MIN_NS);
+        tx_rst_n = '1;
+        released_ns = $realtime;
+        for (int lane = 0; lane < 8; lane++)
+          board.watch(lane, released_ns, -1);
+      end
+    join
+    for (int lane = 0; lane < 8; lane++)
+      if (board.watched[lane] && board.watched_ns[lane] < $realtime)
+        tb_fail($sformatf("%0s: lane %0d sent BX %0d %0.3f ns after its transmit reset, unloaded under presetn", what,
+                          lane, board.watched_bx[lane], board.watched_ns[lane] - released_ns));
+  endtask
+
+  // presetn inside a transmit reset of every lane
+  // The status copies are cleared and the lanes' counters stay cleared, so
+  // the transmit counters read 0 until the transmit reset ends.
+  task automatic apb_reset_inside_tx_reset(input string what);
+    bit [31:0] data;
+    for (int lane = 0; lane < 8; lane++)
+      board.tx_reset(lane);
+    tx_rst_n = '0;
+    #(200.0);
+    assert_apb_reset(RESET_MIN_NS);
+    #(100.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_expect(TX_SENT0 + 4 * lane, 0, '1, {what, ", lanes in transmit reset"});
+      apb_expect(TX_DROP0 + 4 * lane, 0, '1, {what, ", lanes in transmit reset"});
+    end
+    apb_expect(STATUS, 0, 32'h0000_FF00, {what, ", lanes in transmit reset"});
+    tx_rst_n = '1;
   endtask
 
   // Minimum-length resets, alone, together and against transfers
@@ -965,6 +1025,45 @@ module injector_tb;
     end
     check_readback("reset_min");
     print_latency_figure();
+    test_mode_step();
+  endtask
+
+  // Test mode with scan_en low, last in the run
+  // Every clock of the design is then scan_clk and every reset synchronizer
+  // is released, so the APB slave answers on scan_clk and every lane, left
+  // sending idle words, changes its PHY word at each scan_clk edge because
+  // an idle word reverses the running disparity.  The mode changes at a
+  // falling pclk edge, where scan_clk is low, so that no muxed clock gets an
+  // extra rising edge on the way in.
+  task automatic test_mode_step();
+    bit [31:0]  data;
+    logic [79:0] previous [8];
+    apb_write(CTRL, ctrl_reg & ~PLAY);
+    #(CONFIG_LATENCY_NS + 200.0);
+    for (int lane = 0; lane < 8; lane++)
+      monitor_on[lane] = 0;
+    @(negedge pclk);
+    scan_follow = 1'b1;
+    test_mode   = 1'b1;
+    apb_read(ID, data);
+    if (data != ID_VALUE)
+      tb_fail($sformatf("test mode: ID reads %08h on scan_clk", data));
+    apb_read(12'h0C0, data);
+    apb_read(ID, data);
+    if (data != ID_VALUE)
+      tb_fail($sformatf("test mode: ID reads %08h on scan_clk after an unmapped read", data));
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(negedge pclk);
+      previous = phy_data;
+      @(negedge pclk);
+      for (int lane = 0; lane < 8; lane++)
+        if (phy_data[lane] === previous[lane])
+          tb_fail($sformatf("test mode: phy%0d_data held %020h over a scan_clk edge while sending idle words", lane,
+                            phy_data[lane]));
+    end
+    @(negedge pclk);
+    test_mode   = 1'b0;
+    scan_follow = 1'b0;
   endtask
 
   task automatic test_bx_reset_slots();
@@ -1040,16 +1139,49 @@ module injector_tb;
     check_tx_counters("jitter", 1);
   endtask
 
+  // One word delay step on every lane, with the loss allowed for each change
+  bit  delay_covered [2][10];
+  real delay_reference [8];
+
+  task automatic delay_step(input int target [8]);
+    int lost_before [8];
+    int step_delta [8];
+    int position;
+    for (int lane = 0; lane < 8; lane++) begin
+      position = int'(($realtime - board.last_header_ns[lane]) / tx_nominal_ns) % 10;
+      if (target[lane] != delay_reg[lane])
+        delay_covered[target[lane] > delay_reg[lane]][position] = 1;
+      lost_before[lane] = board.replaced[lane] + board.drops_steady[lane];
+      step_delta[lane]  = target[lane] - delay_reg[lane];
+      board.replace_mode[lane] = 1;
+      board.strict[lane] = 0;
+      apb_write(WORD_DELAY0 + 4 * lane, target[lane]);
+    end
+    wait_crossings(12);
+    for (int lane = 0; lane < 8; lane++) begin
+      board.replace_mode[lane] = 0;
+      board.strict[lane] = 1;
+    end
+    wait_frames(2, "delay change");
+    #(CONFIG_LATENCY_NS);
+    wait_frames(2, "delay change");
+    for (int lane = 0; lane < 8; lane++) begin
+      int lost;
+      lost = board.replaced[lane] + board.drops_steady[lane] - lost_before[lane];
+      if (step_delta[lane] > 0 && lost != 0)
+        tb_fail($sformatf("delay_change: lane %0d lost %0d frames on an increase of %0d words", lane, lost,
+                          step_delta[lane]));
+      if (step_delta[lane] < 0 && lost > (-step_delta[lane] > 10 ? 2 : 1))
+        tb_fail($sformatf("delay_change: lane %0d lost %0d frames on a decrease of %0d words", lane, lost,
+                          -step_delta[lane]));
+    end
+    latency_compare(delay_reference, "delay change");
+  endtask
+
   task automatic test_delay_change();
-    bit  covered [2][10];
-    int  count;
-    int  steps;
-    real reference [8];
-    int  lost_before [8];
-    int  step_delta [8];
-    int  old_delay;
-    int  new_delay;
-    int  position;
+    int count;
+    int steps;
+    int target [8];
     plan_window(900, 5, 256);
     ctrl_plan = PLAY | LOAD | TAG_CHECK;
     for (int lane = 0; lane < 8; lane++) begin
@@ -1058,57 +1190,56 @@ module injector_tb;
     end
     start_traffic(rows_plan);
     wait_frames(4, "delay_change start");
-    latency_snapshot(reference);
+    latency_snapshot(delay_reference);
 
+    // Random steps until both directions have met every word position
     steps = 0;
     forever begin
       for (int lane = 0; lane < 8; lane++) begin
-        old_delay = delay_reg[lane];
-        new_delay = $urandom % (depth + 1);
-        if (new_delay == old_delay)
-          new_delay = (old_delay + 1 + $urandom % depth) % (depth + 1);
-        position = int'(($realtime - board.last_header_ns[lane]) / tx_nominal_ns) % 10;
-        covered[new_delay > old_delay][position] = 1;
-        lost_before[lane] = board.replaced[lane] + board.drops_steady[lane];
-        step_delta[lane]  = new_delay - old_delay;
-        board.replace_mode[lane] = 1;
-        board.strict[lane] = 0;
-        apb_write(WORD_DELAY0 + 4 * lane, new_delay);
+        target[lane] = $urandom % (depth + 1);
+        if (target[lane] == delay_reg[lane])
+          target[lane] = (delay_reg[lane] + 1 + $urandom % depth) % (depth + 1);
       end
-      wait_crossings(12);
-      for (int lane = 0; lane < 8; lane++) begin
-        board.replace_mode[lane] = 0;
-        board.strict[lane] = 1;
-      end
-      wait_frames(2, "delay change");
-      #(CONFIG_LATENCY_NS);
-      wait_frames(2, "delay change");
-      for (int lane = 0; lane < 8; lane++) begin
-        int lost;
-        lost = board.replaced[lane] + board.drops_steady[lane] - lost_before[lane];
-        if (step_delta[lane] > 0 && lost != 0)
-          tb_fail($sformatf("delay_change: lane %0d lost %0d frames on an increase of %0d words", lane, lost,
-                            step_delta[lane]));
-        if (step_delta[lane] < 0 && lost > (-step_delta[lane] > 10 ? 2 : 1))
-          tb_fail($sformatf("delay_change: lane %0d lost %0d frames on a decrease of %0d words", lane, lost,
-                            -step_delta[lane]));
-      end
-      latency_compare(reference, "delay change");
+      delay_step(target);
       steps++;
       count = 0;
-      foreach (covered[d, p])
-        count += covered[d][p];
+      foreach (delay_covered[d, p])
+        count += delay_covered[d][p];
       if ((count == 20 && steps >= 8) || steps >= 40)
         break;
     end
     if (count < 20)
       tb_fail($sformatf("delay_change: only %0d of 20 direction and word positions covered in %0d steps", count,
                         steps));
+
+    // Decreases from the full depth, whose skip reaches the last tap
+    foreach (target[lane])
+      target[lane] = depth;
+    delay_step(target);
+    for (int round = 0; round < 4; round++) begin
+      foreach (target[lane])
+        target[lane] = (round * 5 + lane) % depth;
+      delay_step(target);
+      foreach (target[lane])
+        target[lane] = depth;
+      delay_step(target);
+    end
+
     for (int lane = 0; lane < 8; lane++) begin
       if (board.drops_steady[lane] != 0)
         tb_fail($sformatf("delay_change: lane %0d lost %0d frames outside a delay decrease", lane,
                           board.drops_steady[lane]));
       $display("delay_change: lane %0d replaced %0d frames", lane, board.replaced[lane]);
+    end
+
+    // Playback stopped: changes over idle words replace nothing
+    apb_write(CTRL, ctrl_reg & ~PLAY);
+    set_strict(0);
+    wait_crossings(20);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 8; lane++)
+        apb_write(WORD_DELAY0 + 4 * lane, round % 2 == 0 ? depth : (lane + round) % depth);
+      #(CONFIG_LATENCY_NS + 20.0 * tx_nominal_ns);
     end
     check_tx_counters("delay_change", 1);
   endtask
@@ -1142,14 +1273,50 @@ module injector_tb;
     wait_frames(3, "orbit: slip");
     set_strict(1);
     check_sync_counts(1, 2, "orbit after one slip");
-    for (int orbit = 1; orbit <= 2; orbit++) begin
-      u_ttc.pulse_at(2, u_ttc.marker_edge(orbit));
-      wait_frames(3, $sformatf("orbit: marker %0d after the slip", orbit));
+
+    // Case M2: a BX reset sampled at edge n and a marker at the old phase at
+    // edge n+j.  The marker counts the pending BX reset, so it is a slip and
+    // slot 0 of BX_PRESET is accessed at edge n+j+6.
+    for (int j = 1; j <= 5; j++) begin
+      string        what = $sformatf("orbit: marker %0d edges after a BX reset", j);
+      int           target;
+      int           dropped [8];
+      int           flags;
+      real          from_ns;
+      longint       access_edge;
+      header_seen_t first [8];
+      read_drops(dropped);
+      target = (u_ttc.bx_now() + 25) % BX_COUNT;
+      apb_write(BX_PRESET, target);
+      #(CONFIG_LATENCY_NS + 30.0);
+      u_ttc.preset = target;
+      access_edge = u_ttc.edge_of(target, 0);
+      set_strict(0);
+      from_ns = $realtime;
+      u_ttc.pulse_pair(1, access_edge - TTC_LATENCY - j, 2, access_edge - TTC_LATENCY);
+      wait_crossings(3);
+      wait_frames(3, what);
+      set_strict(1);
+      restart_outcome(what, from_ns, dropped, first);
+      for (int lane = 0; lane < 8; lane++) begin
+        flags = index_of(lane, first[lane].bx) >= WINDOW ? 3'b101 : 3'b100;
+        if (first[lane].flags != flags)
+          tb_fail($sformatf("%0s: lane %0d sent BX %0d with flags %03b first after the restarts, expected %03b", what,
+                            lane, first[lane].bx, first[lane].flags, flags));
+      end
+      check_sync_counts(1 + j, 2 + j, what);
     end
-    if (u_ttc.slips != 1 || u_ttc.expected_markers != 3)
+
+    // BX_PRESET back to 10: its next marker is expected, and counts no slip
+    apb_write(BX_PRESET, 10);
+    #(CONFIG_LATENCY_NS + 30.0);
+    u_ttc.preset = 10;
+    u_ttc.pulse_at(2, u_ttc.edge_of(10, 0) - TTC_LATENCY);
+    wait_frames(3, "orbit: marker at BX 10 after the BX resets");
+    if (u_ttc.slips != 6 || u_ttc.expected_markers != 2)
       tb_fail($sformatf("orbit: schedule model counts %0d slips and %0d expected markers", u_ttc.slips,
                         u_ttc.expected_markers));
-    check_sync_counts(1, 2, "orbit after three correct markers");
+    check_sync_counts(6, 7, "orbit after the last correct marker");
     check_bx_now("orbit");
     print_latency_figure();
   endtask
@@ -1178,12 +1345,7 @@ module injector_tb;
     reload_on = 0;
     u_load.drain(5000.0);
 
-    // Back to the start of the window
-    set_strict(0);
-    u_ttc.pulse(1);
-    wait_crossings(3);
-    wait_frames(3, "reload rewind");
-    set_strict(1);
+    rewind("reload rewind");
 
     // Unpaired halves: a first half followed by another beat, a timed-out first half, a lone second half
     for (int i = 0; i < 12; i++) begin
@@ -1208,6 +1370,8 @@ module injector_tb;
       wait_crossings(3);
     end
     u_load.drain(2000.0);
+    rewind("reload rewind before the pair timeouts");
+    pair_timeout_cases();
 
     // BX reset at each slot around the two writes of a pair into the rows read next
     for (int cycle = 0; cycle < 28; cycle++) begin
@@ -1229,9 +1393,128 @@ module injector_tb;
       set_strict(1);
     end
     u_load.drain(2000.0);
+    stale_slip_case();
     print_latency_figure();
     check_load_counts("reload");
-    check_slips('{0, 0, 0, 0, 0, 3, 0, 0}, "reload");
+    check_slips('{board.slip[0], 0, 0, 0, 0, 3, 0, 0}, "reload");
+  endtask
+
+  // Back to the start of the window
+  task automatic rewind(input string what);
+    set_strict(0);
+    u_ttc.pulse(1);
+    wait_crossings(3);
+    wait_frames(3, what);
+    set_strict(1);
+  endtask
+
+  // A partner that comes after the pair timeout finds its first half already
+  // released, so both halves are written alone.  The write slots repeat every
+  // seven edges, and the first half is sent at each of those phases.  Last, a
+  // first half with no beat after it is written alone.
+  task automatic pair_timeout_cases();
+    bit [31:0] counts_start;
+    bit [31:0] counts_end;
+    int        undecided;
+    #(STATUS_LATENCY_NS + 50.0);
+    apb_read(LOAD_COUNT, counts_start);
+    undecided = board.book.ambiguous;
+    for (int phase = 0; phase <= 7; phase++) begin
+      int link;
+      int row;
+      int version;
+      link = phase % 8;
+      row  = index_now(link) + board.slip[link] + 3;
+      if (index_now(link) < 0 || row >= rows_plan)
+        row = board.slip[link];
+      while (u_ttc.slot_now() % 7 != phase % 7)
+        @(posedge core_clk);
+      version = next_version();
+      loads.push_half(link, 0, row, version, tag_of_row(link, row, shift_link5), 0);
+      if (phase < 7)
+        loads.push_half(link, 1, row, version, 0, PAIR_TIMEOUT + 1);
+      u_load.drain(400.0);
+    end
+    #(STATUS_LATENCY_NS + 50.0);
+    apb_read(LOAD_COUNT, counts_end);
+    if (counts_end[15:0] != counts_start[15:0] || counts_end[31:16] != counts_start[31:16] + 15)
+      tb_fail($sformatf("reload: LOAD_COUNT went from pairs %0d alone %0d to pairs %0d alone %0d over 7 late partners and a timed-out half, expected alone + 15",
+                        counts_start[15:0], counts_start[31:16], counts_end[15:0], counts_end[31:16]));
+    else
+      board.book.settle_alone(board.book.ambiguous - undecided);
+  endtask
+
+  // Case M1: link 0's rows rotated by one against its slip, and a BX reset
+  // sampled 3 edges before the first half that mismatches.  A BX reset at
+  // slot 19 just before makes that mismatching frame the first after a
+  // restart, 25 edges behind the frame before it.  Which frames the lanes send
+  // and drop follows the start rule, and the first frame that link 0 sends
+  // after the second restart must be read whole from the corrected row with
+  // only the phase restart flag.
+  task automatic stale_slip_case();
+    int           old_slip;
+    int           corrected;
+    int           row;
+    int           dropped [8];
+    real          from_ns;
+    longint       first_edge;
+    header_seen_t first [8];
+    old_slip = board.slip[0];
+    while (index_now(0) < 56)
+      wait_crossings(1);
+    for (int row = old_slip; row <= old_slip + 50; row++)
+      loads.push_pair(0, row % 256, (row - old_slip + 255) % 256);
+    u_load.drain(4000.0);
+    read_drops(dropped);
+
+    set_strict(0);
+    from_ns    = $realtime;
+    first_edge = u_ttc.edge_of((u_ttc.bx_now() + 1) % BX_COUNT, 19);
+    u_ttc.pulse_pair(1, first_edge, 1, first_edge + 3);
+    wait_crossings(3);
+    wait_frames(3, "case M1");
+    set_strict(1);
+    restart_outcome("case M1", from_ns, dropped, first);
+    corrected = (old_slip + 1) % 256;
+    row       = (index_of(0, first[0].bx) + corrected) % 256;
+    if (first[0].flags != 3'b100 || first[0].first_row != row || first[0].second_row != row)
+      tb_fail($sformatf("case M1: lane 0 sent BX %0d first after the restarts with flags %03b from rows %0d and %0d, expected flags 100 from row %0d",
+                        first[0].bx, first[0].flags, first[0].first_row, first[0].second_row, row));
+    if (board.slip[0] != corrected)
+      tb_fail($sformatf("case M1: link 0 reads with slip %0d, expected %0d", board.slip[0], corrected));
+  endtask
+
+  // TX_DROP.dropped of every lane
+  task automatic read_drops(output int dropped [8]);
+    bit [31:0] data;
+    #(STATUS_LATENCY_NS + 50.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read(TX_DROP0 + 4 * lane, data);
+      dropped[lane] = data[15:0];
+    end
+  endtask
+
+  // Frames sent and dropped around restarts as the start rule gives them, and
+  // the phase restart flag on the first frame sent from the last restart on
+  task automatic restart_outcome(input string what, input real from_ns, input int dropped_before [8],
+                                 output header_seen_t first [8]);
+    int    dropped_after [8];
+    int    drops;
+    string outcome;
+    read_drops(dropped_after);
+    outcome = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!board.start_rule_check(lane, from_ns, what, drops, first[lane]))
+        continue;
+      outcome = {outcome, $sformatf(" %0d:%0d/%0d", lane, drops, first[lane].bx)};
+      if (((dropped_after[lane] - dropped_before[lane]) & 16'hFFFF) != drops)
+        tb_fail($sformatf("%0s: lane %0d TX_DROP.dropped rose by %0d, the start rule drops %0d", what, lane,
+                          (dropped_after[lane] - dropped_before[lane]) & 16'hFFFF, drops));
+      if (!first[lane].flags[2])
+        tb_fail($sformatf("%0s: lane %0d sent BX %0d first after the restarts with no phase restart flag", what, lane,
+                          first[lane].bx));
+    end
+    $display("%0s: lane:drops/first BX sent%0s", what, outcome);
   endtask
 
   // presetn against a configuration transfer, in each source and destination cycle

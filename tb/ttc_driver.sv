@@ -24,9 +24,9 @@ module ttc_driver (
   longint pending_edge [$];
   int     pending_bx [$];
 
-  // Pulse requests: kind 1 BX reset, 2 orbit, 3 both, sampled at request_edge
-  int     request_kind = 0;
-  longint request_edge = 0;
+  // Pulse requests: kind 1 BX reset, 2 orbit, 3 both, each sampled at its edge
+  int     request_kind [$];
+  longint request_edge [$];
   int     samples = 0;
 
   // Counts as the design should keep them
@@ -149,28 +149,52 @@ module ttc_driver (
     end
 
     // Drive for the next at_edge
-    ttc_bx_reset <= request_kind[0] && request_edge == edge_count + 1;
-    ttc_orbit    <= request_kind[1] && request_edge == edge_count + 1;
-    if (request_edge <= edge_count + 1)
-      request_kind = 0;
+    begin
+      int kind;
+      kind = 0;
+      for (int i = request_edge.size() - 1; i >= 0; i--) begin
+        if (request_edge[i] == edge_count + 1)
+          kind |= request_kind[i];
+        if (request_edge[i] <= edge_count + 1) begin
+          request_edge.delete(i);
+          request_kind.delete(i);
+        end
+      end
+      ttc_bx_reset <= kind[0];
+      ttc_orbit    <= kind[1];
+    end
   end
+
+  function automatic void request(input int kind, input longint at_edge);
+    if (at_edge <= edge_count + 1)
+      tb_fail($sformatf("ttc pulse requested for at_edge %0d, already at %0d", at_edge, edge_count));
+    request_kind.push_back(kind);
+    request_edge.push_back(at_edge);
+  endfunction
 
   // Pulse sampled at a given at_edge
   task automatic pulse_at(input int kind, input longint at_edge);
-    if (at_edge <= edge_count + 1)
-      tb_fail($sformatf("ttc pulse requested for at_edge %0d, already at %0d", at_edge, edge_count));
-    request_kind = kind;
-    request_edge = at_edge;
+    request(kind, at_edge);
     wait (edge_count >= at_edge);
+  endtask
+
+  // Two pulses, which may be sampled at adjacent edges
+  task automatic pulse_pair(input int first_kind, input longint first_edge, input int second_kind,
+                            input longint second_edge);
+    request(first_kind, first_edge);
+    request(second_kind, second_edge);
+    wait (edge_count >= first_edge && edge_count >= second_edge);
   endtask
 
   // Pulse driven at once, sampled at the next at_edge
   task automatic pulse_now(input int kind);
-    request_kind = kind;
-    request_edge = edge_count + 1;
+    longint at_edge;
+    at_edge = edge_count + 1;
+    request_kind.push_back(kind);
+    request_edge.push_back(at_edge);
     ttc_bx_reset = kind[0];
     ttc_orbit    = kind[1];
-    wait (edge_count >= request_edge);
+    wait (edge_count >= at_edge);
   endtask
 
   task automatic pulse(input int kind);
@@ -187,6 +211,21 @@ module ttc_driver (
       at_edge++;
     pulse_at(kind, at_edge);
   endtask
+
+  // First at_edge from two edges on that accesses a slot of a BX, or -1
+  function automatic longint edge_of(input int target_bx, input int target_slot);
+    int     slot;
+    int     bx;
+    longint at_edge;
+    longint ahead;
+    at_edge = edge_count + 2;
+    if (!schedule_at(at_edge, slot, bx))
+      return -1;
+    ahead = longint'((target_bx - bx + BX_COUNT) % BX_COUNT) * SLOTS + target_slot - slot;
+    if (ahead < 0)
+      ahead += longint'(ORBIT_EDGES);
+    return at_edge + ahead;
+  endfunction
 
   // Sample at_edge of the next expected orbit marker after a restart
   function automatic longint marker_edge(input int orbits);
