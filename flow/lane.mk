@@ -70,7 +70,7 @@ lane-pins: lane-pdn
 # ------------------------------------------------------------------------------
 
 lane-place: lane-pins
-	$(call lane_stage,place,$(LANE_BUILD)/pins.odb $(LANE_KIT) $(LANE_SDC) flow/common/scan_stitch.tcl flow/common/report.tcl flow/lane/place.tcl flow/lane/targets.tcl,\
+	$(call lane_stage,place,$(LANE_BUILD)/pins.odb $(LANE_KIT) $(LANE_SDC) flow/common/scan_stitch.tcl flow/common/report.tcl tools/injector_hooks.tcl flow/lane/place.tcl flow/lane/targets.tcl,\
 	    $(LANE_BUILD)/place.odb,\
 	    env LANE_IN=$(LANE_BUILD)/pins.odb LANE_OUT=$(LANE_BUILD)/place.odb LANE_REPORTS=$(LANE_BUILD)/place $(PNR) flow/lane/place.tcl)
 	@cat $(LANE_BUILD)/place/summary.txt

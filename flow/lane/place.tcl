@@ -5,6 +5,7 @@
 source flow/common/kit.tcl
 source flow/common/scan_stitch.tcl
 source flow/lane/targets.tcl
+source tools/injector_hooks.tcl
 
 read_db $::env(LANE_IN)
 read_sdc constraints/lane_func.sdc
@@ -39,7 +40,7 @@ stitch_scan_chains $target(chains) $target(first_stage)
 buffer_ports
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 
 detailed_placement
 check_placement
