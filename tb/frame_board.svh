@@ -47,6 +47,7 @@ class frame_board;
   bit  replace_mode [8];
   bit  measure [8];
   bit  allow_steady_drops;
+  bit  latency_unknown [8];  // reads of one BX a few edges apart, too many to tell apart
   bit  core_in_reset;
   real core_reset_ns;
   bit  core_free;          // counters run from a core reset release, phase not yet set
@@ -504,7 +505,7 @@ class frame_board;
     end
 
     // Header latency, less the word delay
-    if (have_slot) begin
+    if (have_slot && !latency_unknown[lane]) begin
       latency = header_ns - slot_entry.read_ns;
       delay_candidates(lane, header_ns, delays);
       if (delays.size() == 1) begin

@@ -162,6 +162,7 @@ module injector_tb;
   localparam bit [2:0] PLAY      = 3'b001;
   localparam bit [2:0] LOAD      = 3'b010;
   localparam bit [2:0] TAG_CHECK = 3'b100;
+  localparam int       DROP_BURST = 33000;
 
   function automatic int clamp_bx(input bit [31:0] value);
     return value[11:0] > 3563 ? 3563 : value[11:0];
@@ -1096,6 +1097,87 @@ module injector_tb;
     print_latency_figure();
     check_sync_counts(0, 29, "bx_reset_slots");
     check_tx_counters("bx_reset_slots", 1);
+
+    apb_write(CTRL, ctrl_plan);
+    set_awaiting();
+    wait_frames(3, "play after the counter check");
+    restart_burst(30);
+    check_sync_counts(0, 59, "restart burst");
+    check_tx_counters("restart burst", 0);
+
+    apb_write(CTRL, ctrl_plan);
+    set_awaiting();
+    wait_frames(3, "play before the unloaded burst");
+    unloaded_burst(DROP_BURST);
+  endtask
+
+  // BX resets from slot 10 of a crossing not at BX_PRESET
+  task automatic pulse_burst(input int count, input int spacing);
+    int     slot;
+    int     bx;
+    longint first_edge;
+    first_edge = u_ttc.edge_count + 2;
+    while (!u_ttc.schedule_at(first_edge, slot, bx) || slot != 10 || bx == preset_reg)
+      first_edge++;
+    for (int i = 0; i < count; i++) begin
+      wait (u_ttc.edge_count >= first_edge + spacing * i - 2);
+      u_ttc.request(1, first_edge + spacing * i);
+    end
+    wait (u_ttc.edge_count >= first_edge + spacing * (count - 1));
+  endtask
+
+  // BX resets at every third edge
+  // Each restart gives link 0 a new pair three edges after the last, so lane
+  // 0's FIFO fills behind the frame on the wire.  The burst starts after that
+  // frame's second half and before its header, and uses another BX, so an
+  // entry freed before its last payload word is read shows as a mixed frame.
+  task automatic restart_burst(input int count);
+    board.latency_on = 0;
+    board.latency_unknown[0] = 1;
+    set_strict(0);
+    pulse_burst(count, 3);
+    wait_crossings(4);
+    wait_frames(3, "after the restart burst");
+    board.latency_unknown[0] = 0;
+    set_strict(1);
+    wait_frames(3, "after the restart burst");
+  endtask
+
+  // Lane 0 left unloaded under presetn through a long burst
+  // Lane 0 leaves its transmit reset while presetn keeps its configuration
+  // back, so it drops and counts every pair of the burst.  The count passes
+  // 2^15 and is read after presetn against the pairs sent to link 0.  At one
+  // pair per five edges the FIFO never fills, so no pair is lost uncounted.
+  task automatic unloaded_burst(input int count);
+    bit [31:0] data;
+    real       released_ns;
+    real       quiet_ns;
+    real       burst_ns;
+    int        extra;
+    set_strict(0);
+    burst_ns = 5.0 * core_period_ns * count;
+    fork
+      assert_apb_reset(400.0 + burst_ns + 200.0);
+      begin
+        #(100.0);
+        assert_tx_reset(0, RESET_MIN_NS);
+        released_ns = $realtime;
+        board.watch(0, released_ns, -1);
+        #(100.0);
+        pulse_burst(count, 5);
+      end
+    join
+    quiet_ns = $realtime - released_ns - burst_ns;
+    if (board.watched[0] && board.watched_ns[0] < $realtime)
+      tb_fail($sformatf("unloaded burst: lane 0 sent BX %0d %0.3f ns after its transmit reset", board.watched_bx[0],
+                        board.watched_ns[0] - released_ns));
+    #(CONFIG_LATENCY_NS + 3.0 * crossing_ns + STATUS_LATENCY_NS + 100.0);
+    apb_read(TX_DROP0, data);
+    extra = int'(quiet_ns / crossing_ns) + 8;
+    if (data[15:0] < count || data[15:0] > count + extra)
+      tb_fail($sformatf("unloaded burst: TX_DROP0.dropped %0d after %0d pairs, expected %0d to %0d", data[15:0],
+                        count, count, count + extra));
+    $display("unloaded burst: %0d pairs to link 0, TX_DROP0.dropped %0d", count, data[15:0]);
   endtask
 
   task automatic test_tx_slow();
