@@ -37,9 +37,22 @@ ci: model-test signoff-function lane-ci lane-equiv lane-equiv-negative early che
 
 test: ci
 
+# Constraints and taps of both levels on their placed databases
+early: lane-early injector-early
+
+# The functional checks of both levels run side by side, four cores each
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+
 signoff-function:
-	signoff run signoff/lane.toml --only lock,design,bench --out $(BUILD)/signoff_ci/lane
-	signoff run signoff/injector.toml --only lock,design,bench --out $(BUILD)/signoff_ci/injector
+	@mkdir -p $(BUILD)/signoff_ci
+	status=0; \
+	signoff run signoff/injector.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(BUILD)/signoff_ci/injector \
+	    > $(BUILD)/signoff_ci/injector.log 2>&1 & top=$$!; \
+	signoff run signoff/lane.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(BUILD)/signoff_ci/lane \
+	    > $(BUILD)/signoff_ci/lane.log 2>&1 || status=1; \
+	wait $$top || status=1; \
+	grep -v "^ *note:" $(BUILD)/signoff_ci/injector.log $(BUILD)/signoff_ci/lane.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -219,4 +219,3 @@ check-floorplan-negative: lane-place
 
 check-floorplan-ci: check-floorplan-lane check-floorplan-negative
 
-early: lane-early
