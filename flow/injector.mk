@@ -6,20 +6,28 @@
 # database, and the tool versions.  A stage whose digest is unchanged is
 # skipped, whatever the files' dates.
 
-.PHONY: injector-synth injector-floorplan injector-place injector-early \
-        injector-picture
+.PHONY: injector-synth injector-floorplan injector-place injector-cts injector-groute injector-route \
+        injector-finish injector-views injector-early injector-picture injector-routed-picture
 
 PLATFORM_DIR          ?= $(FLOW_HOME)/platforms/asap7
 INJECTOR_BUILD        := $(BUILD)/injector
 INJECTOR_RTL          := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/injector.json"))["files"]))')
 INJECTOR_SDC          := constraints/injector_func.sdc /opt/signoff/sdc.tcl
 INJECTOR_SYNTH_SCRIPT := tools/injector_synth.tcl
-INJECTOR_LANE_LEF     ?= $(BUILD)/lane/lane.lef
-INJECTOR_LANE_LIB     ?= $(BUILD)/lane/lane_SS.lib
+INJECTOR_ABSTRACT     := $(INJECTOR_BUILD)/lane_abstract
+INJECTOR_LANE_VIEWS   ?= $(if $(wildcard $(BUILD)/lane/views/lane_SS.lib),$(BUILD)/lane/views,$(INJECTOR_ABSTRACT))
+INJECTOR_LANE_LEF     ?= $(INJECTOR_LANE_VIEWS)/lane.lef
+INJECTOR_LANE_LIB     ?= $(INJECTOR_LANE_VIEWS)/lane_SS.lib
 INJECTOR_VIEWS        := flow/common/kit.tcl flow/injector/views.tcl $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(INJECTOR_LANE_LEF) $(INJECTOR_LANE_LIB)
 
-export PLATFORM_DIR THREADS INJECTOR_LANE_LEF INJECTOR_LANE_LIB
+INJECTOR_CORNER_VIEWS := flow/common/corners.tcl flow/injector/corner_views.tcl $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(INJECTOR_LANE_LEF) \
+                         $(INJECTOR_LANE_VIEWS)/lane_SS.lib $(INJECTOR_LANE_VIEWS)/lane_FF.lib
+INJECTOR_MODES        := constraints/injector_func.sdc constraints/injector_shift.sdc /opt/signoff/sdc.tcl
+INJECTOR_REPORT       := flow/common/report.tcl flow/common/scene_report.tcl flow/injector/offsets.tcl
+
+export PLATFORM_DIR THREADS INJECTOR_LANE_LEF INJECTOR_LANE_LIB INJECTOR_LANE_VIEWS
 
 # $(call injector_stage,NAME,INPUTS,OUTPUT,COMMAND)
 define injector_stage
@@ -40,12 +48,23 @@ define injector_stage
 endef
 
 # ------------------------------------------------------------------------------
+# Lane views
+# ------------------------------------------------------------------------------
+# The lane's hand-off views once they are built, else an abstract and slow
+# model written from the lane's placement.
+
+$(INJECTOR_ABSTRACT)/lane.lef $(INJECTOR_ABSTRACT)/lane_SS.lib &: lane-place $(BUILD)/lane/model_func.sdc flow/injector/lane_abstract.tcl
+	@mkdir -p $(INJECTOR_ABSTRACT)
+	env LANE_IN=$(BUILD)/lane/place.odb LANE_MODEL_SDC=$(BUILD)/lane/model_func.sdc LANE_ABSTRACT=$(INJECTOR_ABSTRACT) \
+	    $(PNR) flow/injector/lane_abstract.tcl > $(INJECTOR_BUILD)/lane_abstract.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 # The lanes are hardened: synthesis keeps each as a black box timed by the
-# lane's placed Liberty view.
+# lane's Liberty view.
 
-injector-synth:
+injector-synth: $(INJECTOR_LANE_LEF) $(INJECTOR_LANE_LIB)
 	$(call injector_stage,synth,$(INJECTOR_RTL) $(INJECTOR_SDC) $(INJECTOR_SYNTH_SCRIPT) $(INJECTOR_LANE_LIB),\
 	    $(INJECTOR_BUILD)/synth.v,\
 	    env SYNTH_RTL="$(INJECTOR_RTL)" SYNTH_SDC=constraints/injector_func.sdc \
@@ -58,7 +77,7 @@ injector-synth:
 
 injector-floorplan: injector-synth
 	$(call injector_stage,floorplan,$(INJECTOR_BUILD)/synth.v $(INJECTOR_VIEWS) \
-	        $(PLATFORM_DIR)/openRoad/make_tracks.tcl flow/injector/floorplan.tcl,\
+	        $(PLATFORM_DIR)/openRoad/make_tracks.tcl flow/injector/targets.tcl flow/injector/floorplan.tcl,\
 	    $(INJECTOR_BUILD)/floorplan.odb,\
 	    env INJECTOR_NETLIST=$(INJECTOR_BUILD)/synth.v INJECTOR_BUILD=$(INJECTOR_BUILD) \
 	    $(PNR) flow/injector/floorplan.tcl)
@@ -79,6 +98,129 @@ injector-place: injector-floorplan
 	@cat $(INJECTOR_BUILD)/place/summary.txt
 
 # ------------------------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------------------------
+
+injector-cts: injector-place
+	$(call injector_stage,cts,$(INJECTOR_BUILD)/place.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) $(INJECTOR_REPORT) \
+	        $(PLATFORM_DIR)/setRC.tcl tools/injector_hooks.tcl flow/injector/cts.tcl,\
+	    $(INJECTOR_BUILD)/cts.odb,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/cts.tcl)
+	@cat $(INJECTOR_BUILD)/cts/scenes.txt $(INJECTOR_BUILD)/cts/offsets.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+injector-groute: injector-cts
+	$(call injector_stage,groute,$(INJECTOR_BUILD)/cts.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) $(INJECTOR_REPORT) \
+	        $(PLATFORM_DIR)/setRC.tcl flow/injector/targets.tcl flow/injector/groute.tcl,\
+	    $(INJECTOR_BUILD)/groute.odb,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/groute.tcl)
+	@cat $(INJECTOR_BUILD)/groute/scenes.txt $(INJECTOR_BUILD)/groute/offsets.txt
+
+injector-route: injector-groute
+	$(call injector_stage,route,$(INJECTOR_BUILD)/groute.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) $(INJECTOR_REPORT) \
+	        $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common/extract.tcl \
+	        flow/injector/targets.tcl flow/injector/route.tcl,\
+	    $(INJECTOR_BUILD)/route.odb,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/route.tcl)
+	@cat $(INJECTOR_BUILD)/route/scenes.txt $(INJECTOR_BUILD)/route/offsets.txt
+
+# ------------------------------------------------------------------------------
+# Fill, final database and GDS
+# ------------------------------------------------------------------------------
+# The GDS takes each cell's layout from the kit's GDS files and each lane's
+# from the lane's own GDS.  The kit ships no layout of the memory, which
+# stays an empty cell of its name for sign-off to treat as a black box.
+
+INJECTOR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(abspath $(INJECTOR_LANE_LEF))
+INJECTOR_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                 $(abspath $(INJECTOR_LANE_VIEWS)/lane.gds)
+INJECTOR_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+injector-finish: injector-route
+	$(call injector_stage,finish,$(INJECTOR_BUILD)/route.odb $(INJECTOR_VIEWS) flow/injector/finish.tcl,\
+	    $(INJECTOR_BUILD)/final.odb,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/finish.tcl)
+	$(call injector_stage,gds,$(INJECTOR_BUILD)/final.def $(INJECTOR_LEFS) $(INJECTOR_GDS) $(INJECTOR_LYT) flow/common/stream_gds.py,\
+	    $(INJECTOR_BUILD)/final.gds,\
+	    env STREAM_ABSTRACT_CELLS=fakeram7_256x256 \
+	    $(or $(PYTHON_EXE),$(PYTHON)) flow/common/stream_gds.py $(INJECTOR_BUILD)/final.def $(INJECTOR_BUILD)/final.gds \
+	    $(INJECTOR_LYT) $(INJECTOR_LEFS) -- $(INJECTOR_GDS))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# A Liberty model and SPEF for each corner, each in a session of its own,
+# then the abstract, netlist and both modes' constraints.  The models are
+# timed without the inputs' driving cell.
+
+INJECTOR_HANDOFF := $(INJECTOR_BUILD)/views
+
+$(INJECTOR_BUILD)/model_func.sdc: constraints/injector_func.sdc
+	@mkdir -p $(INJECTOR_BUILD)
+	sed '/^set_driving_cell/d' $< > $@
+
+INJECTOR_MODEL_INPUTS := $(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_LANE_VIEWS)/lane_TT.lib \
+                         $(INJECTOR_BUILD)/model_func.sdc flow/common/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+                         flow/injector/model.tcl
+INJECTOR_MODEL_ENV    := env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) \
+                         INJECTOR_MODEL_SDC=$(INJECTOR_BUILD)/model_func.sdc
+
+injector-views: injector-finish $(INJECTOR_BUILD)/model_func.sdc
+	@mkdir -p $(INJECTOR_HANDOFF)
+	$(call injector_stage,model_SS,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_SS.lib,\
+	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=SS $(PNR) flow/injector/model.tcl)
+	$(call injector_stage,model_TT,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_TT.lib,\
+	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=TT $(PNR) flow/injector/model.tcl)
+	$(call injector_stage,model_FF,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_FF.lib,\
+	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=FF $(PNR) flow/injector/model.tcl)
+	$(call injector_stage,handoff,$(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) flow/injector/handoff.tcl,\
+	    $(INJECTOR_HANDOFF)/injector.lef,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) $(PNR) flow/injector/handoff.tcl)
+	cp $(INJECTOR_BUILD)/final.gds $(INJECTOR_HANDOFF)/injector.gds
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+# Each negative case spoils the placed top in one way, a lane moved to leave a
+# 14 um channel or a strap on a reserved M7 track; the check must fail on it
+# and name the fault.
+
+.PHONY: check-floorplan-injector check-floorplan-injector-negative
+
+INJECTOR_CHECK := env CHECK_VIEWS=flow/injector/views.tcl CHECK_TARGETS=flow/injector/targets.tcl \
+                  CHECK_SDC=constraints/injector_func.sdc QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+INJECTOR_NEGATIVE_CASES := lane_channel_14um:FAIL\ channels.*u_lane3\ to\ u_lane4\ 14 \
+                           strap_on_reserved_track:FAIL\ reserved_tracks.*VDD\ at
+
+check-floorplan-injector: injector-place
+	CHECK_DEF=$(INJECTOR_BUILD)/place.def $(INJECTOR_CHECK) > $(INJECTOR_BUILD)/check_floorplan.log 2>&1 \
+	    || { grep -E "^(PASS|FAIL)" $(INJECTOR_BUILD)/check_floorplan.log; tail -n 3 $(INJECTOR_BUILD)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL|     )|check_floorplan:" $(INJECTOR_BUILD)/check_floorplan.log
+
+check-floorplan-injector-negative: injector-place
+	@for entry in $(INJECTOR_NEGATIVE_CASES); do \
+	    name=$${entry%%:*}; pattern=$${entry#*:}; \
+	    CASE_DEF=$(INJECTOR_BUILD)/place.def CASE_OUT=$(INJECTOR_BUILD)/$$name.def \
+	        openroad -no_init -no_splash -exit tests/cases/check_floorplan/$$name.tcl > $(INJECTOR_BUILD)/$$name.log 2>&1 \
+	        || { tail -n 5 $(INJECTOR_BUILD)/$$name.log; exit 1; }; \
+	    if CHECK_DEF=$(INJECTOR_BUILD)/$$name.def $(INJECTOR_CHECK) > $(INJECTOR_BUILD)/check_$$name.log 2>&1; then \
+	        echo "check-floorplan-injector-negative: the check passed $$name"; exit 1; \
+	    fi; \
+	    grep -qE "$$pattern" $(INJECTOR_BUILD)/check_$$name.log \
+	        || { echo "check-floorplan-injector-negative: $$name failed without '$$pattern'"; exit 1; }; \
+	    echo "check-floorplan-injector-negative: the check failed on $$name, as it must"; \
+	done
+
+check-floorplan-ci: check-floorplan-injector check-floorplan-injector-negative
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 
@@ -90,3 +232,9 @@ injector-picture: injector-place
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/injector/picture.tcl \
 	    > $(INJECTOR_BUILD)/picture.log 2>&1
 	convert $(INJECTOR_BUILD)/place.png -resize 1000x1000 doc/figures/injector_placed.png
+
+injector-routed-picture: injector-finish
+	PICTURE_DEF=$(INJECTOR_BUILD)/final.def PICTURE_PNG=$(INJECTOR_BUILD)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/injector/picture.tcl \
+	    > $(INJECTOR_BUILD)/routed_picture.log 2>&1
+	convert $(INJECTOR_BUILD)/final.png -resize 600x600 doc/figures/injector_routed.png

@@ -3,8 +3,14 @@
 # ==============================================================================
 # Reads CHECK_DEF with the constraints CHECK_SDC and the targets of
 # CHECK_TARGETS, prints a line for each check and exits 1 if any fails.
+# CHECK_VIEWS names a script that reads views beyond the kit's, for a level
+# with macros.
 
-source flow/common/kit.tcl
+if {[info exists ::env(CHECK_VIEWS)]} {
+    source $::env(CHECK_VIEWS)
+} else {
+    source flow/common/kit.tcl
+}
 source $::env(CHECK_TARGETS)
 
 read_def $::env(CHECK_DEF)
@@ -38,6 +44,42 @@ proc matches_any {name patterns} {
     return 0
 }
 
+# Metal of a routed net as {layer xMin yMin xMax yMax}, via enclosures
+# included.  The path iterator hands out one shape object that each step
+# overwrites, so every shape is read as it comes.
+proc wire_metal {wire} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            if {![$shape isVia]} {
+                lappend found [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set box [$via getBBox]
+            set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+            foreach part [$via getBoxes] {
+                if {[[$part getTechLayer] getType] eq "ROUTING"} {
+                    lappend found [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+                                       [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -45,25 +87,79 @@ set core [$block getCoreArea]
 # Utilization
 # ------------------------------------------------------------------------------
 
-set area 0.0
+# Masters named by utilization_free_of are taken out of the core area and
+# counted nowhere; the top's own cells are then reported alone as well.
+set free_of [expr {[info exists target(utilization_free_of)] ? $target(utilization_free_of) : {}}]
+set area  0.0
+set own   0.0
+set taken 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match CORE* [$master getType]] || [$master isBlock]} {
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set size   [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getName] in $free_of} {
+        set taken [expr {$taken + $size}]
+    } elseif {[$master isBlock]} {
+        set area [expr {$area + $size}]
+    } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
+        set area [expr {$area + $size}]
+        set own  [expr {$own + $size}]
     }
 }
-set used [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+set free [expr {[$core dx] * double([$core dy]) - $taken}]
+set used [expr {100.0 * $area / $free}]
 set faults {}
 if {abs($used - $target(utilization)) > $target(utilization_band)} {
     lappend faults "[format %.1f $used]% against $target(utilization)% +/- $target(utilization_band)"
 }
 verdict utilization $faults [format "%.1f%%" $used]
+if {[llength $free_of]} {
+    puts [format "     %-16s %.1f%% of the core free of {%s}" own_cells [expr {100.0 * $own / $free}] $free_of]
+}
+
+# ------------------------------------------------------------------------------
+# Channels between blocks
+# ------------------------------------------------------------------------------
+# The blocks whose names match the regular expression channel_blocks stand
+# in one row in the order of their index, west to east, with channels of at
+# most channel_max between them.
+
+if {[info exists target(channel_blocks)]} {
+    set row {}
+    foreach inst [$block getInsts] {
+        if {[regexp $target(channel_blocks) [$inst getName]]} {
+            regexp {(\d+)$} [$inst getName] -> index
+            lappend row [list $index $inst]
+        }
+    }
+    set row      [lmap pair [lsort -integer -index 0 $row] { lindex $pair 1 }]
+    set widths   {}
+    set faults   {}
+    for {set index 1} {$index < [llength $row]} {incr index} {
+        set west [[lindex $row [expr {$index - 1}]] getBBox]
+        set east [[lindex $row $index] getBBox]
+        set gap  [expr {double([$east xMin] - [$west xMax]) / $micron}]
+        lappend widths [format %.2f $gap]
+        if {$gap < 0 || $gap > $target(channel_max) || [$east yMin] != [$west yMin]} {
+            lappend faults "[[lindex $row [expr {$index - 1}]] getName] to [[lindex $row $index] getName] [format %.2f $gap] um"
+        }
+    }
+    if {[llength $row] < 2} {
+        lappend faults "[llength $row] blocks match $target(channel_blocks)"
+    }
+    verdict channels $faults "{$widths} um, at most $target(channel_max)"
+}
 
 # ------------------------------------------------------------------------------
 # Pin sides and keep-outs
 # ------------------------------------------------------------------------------
 
 set keepout [expr {round($target(corner_keepout) * $micron)}]
+set edges {}
+foreach edge {north south west east} {
+    if {[info exists target($edge)]} {
+        lappend edges $edge
+    }
+}
 set sides {}
 set corners {}
 set layers {}
@@ -72,17 +168,29 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    set edge [expr {[matches_any $name $target(north)] ? "north" : [matches_any $name $target(south)] ? "south" : "none"}]
+    set edge none
+    foreach one $edges {
+        if {[matches_any $name $target($one)]} {
+            set edge $one
+            break
+        }
+    }
     if {[llength [$bterm getBPins]] == 0} {
         lappend sides "$name unplaced"
     }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set at [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : "other"}]
+            set at [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
+                          [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "other"}]
             if {$at ne $edge} {
                 lappend sides "$name on $at, planned $edge"
             }
-            if {[$box xMin] < [$die xMin] + $keepout || [$box xMax] > [$die xMax] - $keepout} {
+            if {$at in {north south}} {
+                set near [expr {[$box xMin] < [$die xMin] + $keepout || [$box xMax] > [$die xMax] - $keepout}]
+            } else {
+                set near [expr {[$box yMin] < [$die yMin] + $keepout || [$box yMax] > [$die yMax] - $keepout}]
+            }
+            if {$near} {
                 lappend corners $name
             }
             if {[level [[$box getTechLayer] getName]] > [level $target(top_layer)]} {
@@ -103,7 +211,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
-                lappend straps $box
+                dict lappend straps [$box getTechLayer] $box
             }
         }
     }
@@ -117,9 +225,11 @@ foreach bterm [$block getBTerms] {
         foreach pin [$bpin getBoxes] {
             set layer   [$pin getTechLayer]
             set spacing [$layer getSpacing]
-            foreach strap $straps {
-                if {[$strap getTechLayer] eq $layer
-                    && [$pin xMin] < [$strap xMax] + $spacing && [$pin xMax] > [$strap xMin] - $spacing
+            if {![dict exists $straps $layer]} {
+                continue
+            }
+            foreach strap [dict get $straps $layer] {
+                if {[$pin xMin] < [$strap xMax] + $spacing && [$pin xMax] > [$strap xMin] - $spacing
                     && [$pin yMin] < [$strap yMax] + $spacing && [$pin yMax] > [$strap yMin] - $spacing} {
                     lappend touching [$bterm getName]
                 }
@@ -129,17 +239,17 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins_off_straps $touching
 
-set outside {}
+set outside_core {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isCore]} {
         continue
     }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend outside [$inst getName]
+        lappend outside_core [$inst getName]
     }
 }
-verdict cells_in_core $outside
+verdict cells_in_core $outside_core
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -148,9 +258,9 @@ verdict cells_in_core $outside
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [level [[$shape getTechLayer] getName]] > [level $target(top_layer)]} {
-                lappend layers "[$net getName] on [[$shape getTechLayer] getName]"
+        foreach metal [wire_metal $wire] {
+            if {[level [[lindex $metal 0] getName]] > [level $target(top_layer)]} {
+                lappend layers "[$net getName] on [[lindex $metal 0] getName]"
                 break
             }
         }
@@ -202,26 +312,112 @@ if {[info exists target(macro_orient)]} {
     verdict macro_orient $turned
 }
 
-# Reserved tracks: {layer period first} keeps every period-th track free
+# Pins facing channels: {master pin} faces every such macro's signal pins
+# into a channel of at most facing_gap um towards a macro of the same kind
+# whose pins face back, with the named pin on the half nearer the middle of
+# the array, where the channel between the rows runs.
+if {[info exists target(facing)]} {
+    lassign $target(facing) facing_master facing_pin
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $facing_master} {
+            lappend macros $inst
+        }
+    }
+    set side_of {}
+    set middle 0.0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set pins_x {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend pins_x $x
+            }
+        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set west   [llength [lmap x $pins_x { expr {$x < $centre ? 1 : [continue]} }]]
+        dict set side_of [$inst getName] [expr {$west == [llength $pins_x] ? "west" : $west == 0 ? "east" : "both"}]
+        set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $macros]}]
+    }
+    set facing {}
+    set gap_max [expr {round($target(facing_gap) * $micron)}]
+    foreach inst $macros {
+        set name [$inst getName]
+        set side [dict get $side_of $name]
+        set box  [$inst getBBox]
+        set partner ""
+        foreach other $macros {
+            set near [$other getBBox]
+            if {$other eq $inst || [$near yMin] != [$box yMin]} {
+                continue
+            }
+            set gap [expr {$side eq "east" ? [$near xMin] - [$box xMax] : [$box xMin] - [$near xMax]}]
+            if {$gap >= 0 && $gap <= $gap_max} {
+                set partner $other
+            }
+        }
+        set back [expr {$side eq "east" ? "west" : "east"}]
+        if {$side eq "both"} {
+            lappend facing "$name has pins on both sides"
+        } elseif {$partner eq "" || [dict get $side_of [$partner getName]] ne $back} {
+            lappend facing "$name faces $side into no channel with pins facing back"
+        }
+        lassign [[$inst findITerm $facing_pin] getAvgXY] found x y
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {($y - $centre) * ($middle - $centre) < 0} {
+            lappend facing "$name $facing_pin away from the middle"
+        }
+    }
+    if {[llength $macros] == 0} {
+        lappend facing "no $facing_master"
+    }
+    verdict macro_facing $facing "[llength $macros] $facing_master"
+}
+
+# ------------------------------------------------------------------------------
+# Reserved tracks
+# ------------------------------------------------------------------------------
+# {layer offset pitch}: tracks at offset plus a whole number of pitches from
+# the die's origin, across the layer's direction, carry no wire, via
+# enclosure, strap or pin of any net.  Supply vias are placed by their
+# origin, wire vias by their centre.
+
+proc metal_boxes {box layer} {
+    set found {}
+    if {![$box isVia]} {
+        if {[$box getTechLayer] eq $layer} {
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        return $found
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    lassign [$box getViaXY] x y
+    foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq $layer} {
+            lappend found [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                               [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+    }
+    return $found
+}
+
 if {[info exists target(reserved_tracks)]} {
-    lassign $target(reserved_tracks) layer_name period first
-    set layer [$tech findLayer $layer_name]
-    set grid  [$block findTrackGrid $layer]
-    set half  [expr {[$layer getWidth] / 2}]
+    lassign $target(reserved_tracks) layer_name offset pitch
+    set layer    [$tech findLayer $layer_name]
+    set half     [expr {[$layer getWidth] / 2}]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
-    set reserved [lmap index [lsearch -all [lrepeat [llength $tracks] 0] 0] {
-        expr {($index - $first) % $period == 0 ? [lindex $tracks $index] : [continue]}
-    }]
+    set offset   [expr {round($offset * $micron)}]
+    set pitch    [expr {round($pitch * $micron)}]
     set blocked {}
     foreach net [$block getNets] {
-        set boxes {}
+        set metals {}
+        set boxes  {}
         foreach swire [$net getSWires] {
             lappend boxes {*}[$swire getWires]
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            lappend boxes {*}[$wire getShapes]
         }
         foreach bterm [$net getBTerms] {
             foreach bpin [$bterm getBPins] {
@@ -229,20 +425,28 @@ if {[info exists target(reserved_tracks)]} {
             }
         }
         foreach box $boxes {
-            if {[$box isVia] || [$box getTechLayer] ne $layer} {
-                continue
-            }
-            set low  [expr {$vertical ? [$box xMin] : [$box yMin]}]
-            set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
-            foreach track $reserved {
-                if {$track + $half > $low && $track - $half < $high} {
-                    lappend blocked [$net getName]
-                    break
+            lappend metals {*}[metal_boxes $box $layer]
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            foreach metal [wire_metal $wire] {
+                if {[lindex $metal 0] eq $layer} {
+                    lappend metals [lrange $metal 1 end]
                 }
             }
         }
+        foreach metal $metals {
+            lassign $metal x0 y0 x1 y1
+            set low   [expr {$vertical ? $x0 : $y0}]
+            set high  [expr {$vertical ? $x1 : $y1}]
+            set track [expr {$offset + int(ceil(double($low - $half - $offset) / $pitch)) * $pitch}]
+            if {$track - $half < $high} {
+                lappend blocked "[$net getName] at [format %.3f [expr {double($track) / $micron}]]"
+                break
+            }
+        }
     }
-    verdict reserved_tracks [lsort -unique $blocked] "$layer_name every $period"
+    verdict reserved_tracks [lsort -unique $blocked] "$layer_name every [format %.3f [expr {double($pitch) / $micron}]] um"
 }
 
 # ------------------------------------------------------------------------------
@@ -285,6 +489,7 @@ set chained {}
 set chain_faults {}
 foreach chain $target(chains) {
     lassign $chain clock scan_in scan_out
+    set order_of($scan_in) {}
     set net    [[$block findBTerm $scan_in] getNet]
     set length 0
     set last   ""
@@ -306,6 +511,7 @@ foreach chain $target(chains) {
             break
         }
         dict set chained [$next getName] $scan_in
+        lappend order_of($scan_in) [$next getName]
         set clocks [lmap one [get_property [get_pins [$next getName]/CLK] clocks] { get_name $one }]
         if {$clocks ne [list $clock]} {
             lappend chain_faults "[$next getName] of $scan_in on {$clocks}"
@@ -321,10 +527,41 @@ foreach chain $target(chains) {
 }
 verdict chains $chain_faults
 
+# Chain tail: {scan_in pattern after} puts every flop that matches last in
+# that chain, followed by exactly `after` other flops
+if {[info exists target(chain_tail)]} {
+    lassign $target(chain_tail) scan_in pattern after
+    set after [expr {$after eq "" ? 0 : $after}]
+    set tail_faults {}
+    set order $order_of($scan_in)
+    set first [lsearch -glob $order $pattern]
+    if {$first < 0} {
+        lappend tail_faults "no flop of $pattern in $scan_in"
+    } else {
+        foreach name [lrange $order end-[expr {$after - 1}] end] {
+            if {$after > 0 && [string match $pattern $name]} {
+                lappend tail_faults "$name among the last $after flops of $scan_in"
+            }
+        }
+        foreach name [lrange $order $first end-$after] {
+            if {![string match $pattern $name]} {
+                lappend tail_faults "$name after the tail of $scan_in"
+            }
+        }
+    }
+    set tail [llength [lsearch -all -glob $order $pattern]]
+    dict for {name chain} $chained {
+        if {[string match $pattern $name] && $chain ne $scan_in} {
+            lappend tail_faults "$name in $chain"
+        }
+    }
+    verdict chain_tail $tail_faults "$tail flops of $pattern, then $after, end $scan_in"
+}
+
 set left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
         continue
     }
     set asynchronous [expr {[$master findMTerm SETN] ne "NULL" || [$master findMTerm RESETN] ne "NULL"}]

@@ -5,9 +5,13 @@
 include = "signoff/injector.limits.toml"
 design  = "designs/injector.json"
 
-# Folder of the lane's abstract: LEF and Liberty of the placed partition
+# The filled top holds about 900,000 instances, so every tool gets three
+# times its usual time
+patience = 3
+
+# Folder of the lane's hand-off views: LEF, GDS and Liberty of the routed lane
 [vars]
-lane_views = "build/lane"
+lane_views = "build/lane/views"
 
 [files]
 synth = "build/injector/synth.v"
@@ -37,7 +41,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "lane"
 lef  = "$lane_views/lane.lef"
-gds  = "build/lane/final.gds"
+gds  = "$lane_views/lane.gds"
 lib  = { slow = "$lane_views/lane_SS.lib", typical = "$lane_views/lane_TT.lib", fast = "$lane_views/lane_FF.lib" }
 
 # ------------------------------------------------------------------------------
@@ -74,6 +78,12 @@ from   = ["u_apb_regs.u_config_send.held", "u_core_cfg.u_status_send.held"]
 reason = "configuration and status words held still while their request is up"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.lane_config[*].u_send.req", "u_apb_regs.lane_status_copy[*].u_receive.ack",
+          "u_apb_regs.lane_config[*].u_send.held"]
+reason = "into each lane, whose own synchronisers on tx_clk take the request and acknowledge, and whose held-word capture takes the word delay while the request is up; the lane's sign-off checks them"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_lane*/sts_data"]
 reason = "each lane's status snapshot, held still while its request is up"
@@ -94,6 +104,19 @@ reason = "test_mode holds both reset synchronizers released in shift mode"
 scheme = "other"
 from   = ["tx_rst*_n"]
 reason = "raw transmit reset pins, each wired to its lane's own reset synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+          "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB registers are word aligned and at most 12 bits wide: byte address bits 1:0 and write data outside a field are ignored (sunlight-inj Interface, sections 2 and 10)"
 
 # ------------------------------------------------------------------------------
 # Scan

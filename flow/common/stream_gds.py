@@ -6,6 +6,7 @@
 # them relative to the DEF's folder, and a DEF read elsewhere would lose its
 # vias with only a warning.
 
+import os
 import sys
 
 import klayout.db as db
@@ -33,9 +34,11 @@ def main(arguments):
         sys.exit(f"stream_gds: {len(top)} top cells in {def_file}")
 
     # Every placed cell must have come from the kit's layouts, not as an
-    # empty frame from its LEF
+    # empty frame from its LEF, but for macros that have no layout at all
+    # (STREAM_ABSTRACT_CELLS, names separated by spaces)
+    abstract = set(os.environ.get("STREAM_ABSTRACT_CELLS", "").split())
     empty = sorted({layout.cell(instance.cell_index).name for instance in top[0].each_inst()
-                    if layout.cell(instance.cell_index).is_empty()})
+                    if layout.cell(instance.cell_index).is_empty()} - abstract)
     if empty:
         sys.exit(f"stream_gds: no layout for {', '.join(empty[:10])}")
 

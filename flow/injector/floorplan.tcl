@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/targets.tcl
 read_verilog $::env(INJECTOR_NETLIST)
 link_design injector
 
@@ -46,17 +47,28 @@ set sram_h      [um [$sram_master getHeight]]
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is sized so that the standard cells and the eight lane footprints
-# fill 46% of the area that the memories leave free, at an aspect of 1.2.  The
-# lane row sets the least width: where it is wider, the outline follows it at
-# the same aspect and the utilization comes out under 46%.
+# Utilization counts the top's placed cells and the eight lane footprints over
+# the core area that the 16 SRAMs leave free, and the target is 46%.  Scan
+# flops, taps, port buffers and the repair of the long write, gather and
+# read-bus nets make the placed cells about 2.35 times the netlist's area
+# (2450 um2 in the netlist, 5763 um2 placed in the second placement).  With
+# the 39.04 x 101.52 um lane:
+#   lanes + cells   8 x 3963 + 2.35 x 2450       = 37,470 um2
+#   free core       37,470 / 0.46                 = 81,450 um2
+#   core            81,450 + 16 x 33.25 x 84      = 126,140 um2
+#   core width      sqrt(126,140 x 1.2)           = 389.1 um, height 324.2 um
+# The lane row (eight lanes, seven 10.01 um channels) is 382.4 um, so the
+# target rather than the row sets the width, and the row is centred.  Where
+# the row is wider, the outline follows it at the same aspect and
+# utilization comes out lower.
 
 set site_w        0.054
 set row_h         0.270
-set target_util   0.46
+set target_util   [expr {$target(utilization) / 100.0}]
 set aspect        1.2
 set lane_channel  10.0
 set core_margin   2.16
+set placed_growth 2.35
 
 set m5_pitch    0.048
 
@@ -65,11 +77,12 @@ set m5_pitch    0.048
 set lane_step   [expr {ceil(($lane_w + $lane_channel) / $m5_pitch) * $m5_pitch}]
 set lane_row_w  [expr {7 * $lane_step + $lane_w}]
 set sram_area   [expr {16 * $sram_w * $sram_h}]
-set used_area   [expr {8 * $lane_w * $lane_h + $cell_area}]
-set core_area   [expr {$used_area / $target_util + $sram_area}]
+set lane_area   [expr {8 * $lane_w * $lane_h}]
+set placed_area [expr {$placed_growth * $cell_area}]
+set core_area   [expr {($lane_area + $placed_area) / $target_util + $sram_area}]
 set die_w       [expr {sqrt($core_area * $aspect) + 2 * $core_margin}]
 set die_w       [expr {max($die_w, $lane_row_w + 2 * $core_margin)}]
-set die_h       [expr {$die_w / $aspect}]
+set die_h       [expr {($die_w - 2 * $core_margin) / $aspect + 2 * $core_margin}]
 
 set core_w      [expr {ceil(($die_w - 2 * $core_margin) / $site_w / 2) * 2 * $site_w}]
 set core_h      [expr {ceil(($die_h - 2 * $core_margin) / $row_h / 2) * 2 * $row_h}]
@@ -84,14 +97,16 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_w $die_h] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
-    $die_w $die_h $core_w $core_h [expr {$die_w / $die_h}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, core aspect %.3f" \
+    $die_w $die_h $core_w $core_h [expr {$core_w / $core_h}]]
 set free_area [expr {$core_w * $core_h - $sram_area}]
-puts [format "floorplan: lane %.3f x %.3f um, row %.3f um, cells %.1f um2" \
-    $lane_w $lane_h $lane_row_w $cell_area]
+puts [format "floorplan: lane %.3f x %.3f um, row %.3f um, channel %.3f um" \
+    $lane_w $lane_h $lane_row_w [expr {$lane_step - $lane_w}]]
+puts [format "floorplan: netlist cells %.1f um2, placed estimate %.1f um2, free area %.1f um2" \
+    $cell_area $placed_area $free_area]
 puts [format "floorplan: utilization %.1f%% of the free area (target %.0f%%), %.1f%% by the top's own cells" \
-    [expr {100.0 * $used_area / $free_area}] [expr {100.0 * $target_util}] \
-    [expr {100.0 * $cell_area / $free_area}]]
+    [expr {100.0 * ($lane_area + $placed_area) / $free_area}] [expr {100.0 * $target_util}] \
+    [expr {100.0 * $placed_area / $free_area}]]
 
 # ------------------------------------------------------------------------------
 # Tracks
@@ -112,11 +127,10 @@ make_tracks M7 -x_offset 0.144 -x_pitch 0.192 -y_offset 0.016 -y_pitch 0.064
 # The obstruction is drawn 1 nm inside the 32 nm wire on each side, because
 # the grid builder drops a strap that lies at exactly the least spacing from
 # an obstruction.
-set m7_pitch    0.064
-set m7_offset   0.016
+lassign $target(reserved_tracks) m7_name m7_offset m7_period
 set keep_width  0.030
 set die_h_dbu   [ord::microns_to_dbu $die_h]
-for {set x $m7_offset} {$x + $keep_width / 2 < $die_w} {set x [expr {$x + 3 * $m7_pitch}]} {
+for {set x $m7_offset} {$x + $keep_width / 2 < $die_w} {set x [expr {$x + $m7_period}]} {
     odb::dbObstruction_create $block $m7 \
         [ord::microns_to_dbu [expr {$x - $keep_width / 2}]] 0 \
         [ord::microns_to_dbu [expr {$x + $keep_width / 2}]] $die_h_dbu
@@ -143,15 +157,18 @@ for {set index 1} {$index < 8} {incr index} {
 # Two rows of eight banks, north centre.  Link L's banks 2L and 2L+1 form a
 # pair mirrored about a 12 um pin channel, with their pins facing it; links 0
 # to 3 are in the north row and 4 to 7 in the south row, west to east.  The
-# north row is also flipped north to south, so that the clock, address and
-# enable pins of all sixteen banks face the channel between the rows, where
-# the loop and the address drivers sit.  A 10 um band above the array holds
-# the load port under its pins, and the band between the array and the lanes
-# takes the read register, the slot counters and the read-bus distribution.
+# south row is also flipped north to south, so that the read outputs of all
+# sixteen banks face the 16 um channel between the rows, where the gather,
+# the read register and the loop sit.  With the address and clock pins on
+# that channel instead, the north row's outputs left at the top of the array
+# and its gather crossed the whole row, which missed by 145 ps on global
+# routes.  A 10 um band above the array holds the load port under its pins,
+# and the band between the array and the lanes takes the slot counters and
+# the read-bus distribution.
 
 set pin_channel   12.0
 set pair_gap      8.0
-set row_channel   12.0
+set row_channel   16.0
 set north_band    10.0
 
 set pair_w    [expr {2 * $sram_w + $pin_channel}]
@@ -174,10 +191,10 @@ for {set link 0} {$link < 8} {incr link} {
     set first  [dict get $banks [expr {2 * $link}]]
     set second [dict get $banks [expr {2 * $link + 1}]]
     place_macro -macro_name [$first getName] -location [list $x $y] \
-        -orientation [expr {$north ? "R180" : "MY"}]
+        -orientation [expr {$north ? "MY" : "R180"}]
     place_macro -macro_name [$second getName] \
         -location [list [expr {$x + $sram_w + $pin_channel}] $y] \
-        -orientation [expr {$north ? "MX" : "R0"}]
+        -orientation [expr {$north ? "R0" : "MX"}]
 }
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,6 @@ source tools/injector_hooks.tcl
 read_db $::env(INJECTOR_BUILD)/pdn.odb
 read_sdc constraints/injector_func.sdc
 source $platform/setRC.tcl
-source [file dirname [info script]]/offsets_ideal.tcl
 
 set block [ord::get_db_block]
 
@@ -29,19 +28,93 @@ set scan_twins {
 }
 swap_scan_flops $scan_twins scan_en
 
+# The swap rebuilds the loop registers, and a latency set on a pin goes with
+# its cell, so the offsets are set on the scan flops.
+source [file dirname [info script]]/offsets_ideal.tcl
+
+# ------------------------------------------------------------------------------
+# Read gates
+# ------------------------------------------------------------------------------
+# Each bank's read select register and the 256 AND gates on its rd_out pins
+# are fenced in a 3 um strip of the pin channel beside those pins.  Left
+# free, the placer pulls the gates 60 um and more towards the gather, and the
+# select's tree then spans them in eight levels.  The middle of each channel
+# stays open for the first gather stages.
+
+set fence_halo  1.0
+set fence_width 3.0
+set site_w      0.054
+set row_h       0.270
+set core_x0     [[$block getCoreArea] xMin]
+set core_y0     [[$block getCoreArea] yMin]
+
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeram7_256x256"} {
+        continue
+    }
+    regexp {^(.*)/u_sram$} [$sram getName] -> bank
+    set members [list [$block findInst $bank/read_q\$_DFF_P_]]
+    set pins_x  {}
+    set pins_y  {}
+    foreach iterm [$sram getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend pins_x $x
+        lappend pins_y $y
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $sram} {
+                lappend members [$load getInst]
+            }
+        }
+    }
+    if {[lsearch $members NULL] >= 0 || [llength $members] != 257} {
+        error "read gates: [$sram getName] has [llength $members] read gate cells, expected 257"
+    }
+
+    set box    [$sram getBBox]
+    set halo   [ord::microns_to_dbu $fence_halo]
+    set width  [ord::microns_to_dbu $fence_width]
+    set site   [ord::microns_to_dbu $site_w]
+    set row    [ord::microns_to_dbu $row_h]
+    if {[lindex $pins_x 0] > ([$box xMin] + [$box xMax]) / 2} {
+        set x0 [expr {[$box xMax] + $halo}]
+    } else {
+        set x0 [expr {[$box xMin] - $halo - $width}]
+    }
+    set x0 [expr {$core_x0 + ($x0 - $core_x0 + $site - 1) / $site * $site}]
+    set y0 [expr {$core_y0 + ([tcl::mathfunc::min {*}$pins_y] - $core_y0) / $row * $row}]
+    set y1 [expr {$core_y0 + ([tcl::mathfunc::max {*}$pins_y] - $core_y0) / $row * $row + $row}]
+
+    set region [odb::dbRegion_create $block read_gate_[string map {u_ {}} $bank]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] $y1
+    set group [odb::dbGroup_create $region [$region getName]]
+    foreach inst $members {
+        $group addInst $inst
+    }
+
+    # Repair rebuilds a gate as a new cell outside the fence, which left a
+    # third of some banks' gates 90 um from their pins, so the gates are held.
+    set_dont_touch [get_cells [lmap inst [lrange $members 1 end] { $inst getName }]]
+}
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # Chains 0 to 2 take the core_clk flops in three vertical strips and chain 3
 # the pclk flops.  The loop registers are clocked early, so a scan hop from
-# one of them into an ordinary flop would miss hold: they close chain 2,
-# where only the scan output follows them.
+# one of them into an ordinary flop misses hold by their offset: they come
+# last in chain 2, and a single ordinary flop follows them, so that the scan
+# output leaves a register at the mean clock arrival.  That one hop gets hold
+# buffers in shift mode.
 
 set core_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
 set apb_chain   {scan_in[3] scan_out[3]}
@@ -75,7 +148,7 @@ for {set chain 0} {$chain < 3} {incr chain} {
     set up    [lsort -command compare_y [lrange $strip $half end]]
     set order [end_off_first_stage [concat $down $up] {*stage1_q*}]
     if {$chain == 2} {
-        set order [concat $order $loop_flops]
+        set order [concat [lrange $order 0 end-1] $loop_flops [lrange $order end end]]
     }
     connect_chain $block $order {*}[lindex $core_chains $chain]
     puts "scan: chain $chain, [llength $order] flops on core_clk"
