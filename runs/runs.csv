@@ -1,1 +1,27 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+injector-place-1a,injector,place,-78.4,-153.9,,,,3472.5,19472,8e96bb8
+injector-place-1b,injector,place,77.9,0.0,,,,3668.8,22467,8e96bb8
+injector-place-1c,injector,place,-57.8,-207.9,,,,3701.5,22962,8e96bb8
+injector-place-1d,injector,place,108.7,0.0,,0,,3689.6,22652,8e96bb8
+injector-place-1e,injector,place,50.7,0.0,,0,,3818.7,24121,8e96bb8
+lane-place-1a,lane,place,123.8,0.0,,,,1985.2,9592,8e96bb8
+lane-place-1b,lane,place,106.0,0.0,,,,2197.5,10748,8e96bb8
+lane-place-2,lane,place,104.5,0.0,,,,2200.6,10752,6ad6480
+injector-place-2a,injector,place,8.7,0.0,,,,5724.0,38008,b8f9368
+injector-place-2b,injector,place,-62.8,-80.3,,,,5752.2,37882,b8f9368
+injector-place-2c,injector,place,69.8,0.0,,,,6119.8,40765,b8f9368
+injector-place-2d,injector,place,55.5,0.0,,,,5762.8,37094,b8f9368
+injector-place-2e,injector,place,80.4,0.0,,,,5480.7,36723,b8f9368
+injector-place-2f,injector,place,57.3,0.0,,,,5253.1,37228,b8f9368
+injector-place-2g,injector,place,65.8,0.0,,,,5252.9,37235,b8f9368
+injector-place-2h,injector,place,-93.3,-1212.8,,,,4944.3,33666,7c3e263
+injector-place-2i,injector,place,43.3,0.0,,,,5775.4,39454,7c3e263
+injector-cts-1,injector,cts,12.7,0.0,8.6,,,6173.7,43948,1ac6708
+injector-groute-1,injector,groute,6.6,0.0,8.8,2,,,,1ac6708
+injector-route-1,injector,route,14.0,0.0,1.5,2,0,6474.0,45771,1ac6708
+lane-route-1a,lane,cts,71.3,0.0,10.0,,,2265.7,11306,752907c
+lane-route-1a,lane,route,81.2,0.0,-1.8,0,0,2291.6,11614,752907c
+lane-route-1b,lane,cts,70.0,0.0,10.0,,,2292.2,11624,752907c
+lane-route-1b,lane,route,80.4,0.0,6.2,0,0,2313.4,11893,752907c
+lane-signoff-1,lane,signoff,80.4,0.0,6.2,0,0,2286.5,11893,d6a29a8
+injector-signoff-3,injector,signoff,14.0,0.0,1.5,0,0,6043.2,45771,e87ff49
