@@ -693,24 +693,34 @@ core            about 413 x 344 um  width of eight lanes and seven 10 um channel
 aspect ratio    1.20                413 / 344
 ==============  ==================  ==========================================================
 
-The lane row is derived here from the original estimate of 22,000 cells.  The
-mean cell area of 0.141 um2 is what the lane footprint assumes, and it is
-replaced by the measured figure.  At the corrected size of about 10,000
-synthesized cells (section 4.1) the lane would be far below 58% utilized in
-this footprint, so the footprint is sized again from the first placed area at
-58%, and the outline follows from it.
+The lane row above is derived from the original estimate of 22,000 cells.
+At the corrected size (section 4.1) the first placement of the lane at
+WORD_DELAY_DEPTH 16 held 2,183 um2 of cells and taps, so the lane and the
+outline were sized again at RTL freeze, as listed below.
+
+==============  =====================  =======================================================
+Item            Size                   Derivation
+==============  =====================  =======================================================
+lane            39.04 x 101.52 um      703 sites wide, so that eight lanes and seven 10 um
+                                       channels fit the core; 2,183 um2 / 0.58 / 37.96 um gives
+                                       368 rows of 0.27 um, plus 1.08 um above and below
+core            389.12 x 324.54 um     eight lanes and seven 10.01 um channels set the width;
+                                       the height holds lanes, the middle band, the SRAM array
+                                       and the north band at the 1.2 aspect
+die             393.44 x 328.86 um     core with its margins
+==============  =====================  =======================================================
 
 10.4 Utilization
 ----------------
 
 Top utilization counts the top's standard cells and the eight lane footprints
-over the core area left free by the 16 SRAMs, and the target is 46%.  The core
-area of 142,070 um2 less 44,690 um2 of SRAM leaves 97,380 um2.  The lane
-footprints take 42,670 um2 and the top's 14,200 estimated cells about
-2,000 um2, which gives 45.9%.  Measured over the top's own cells alone, the
-same free area would be about 2% used, because the row of lanes and the memory
-array fix the outline.  That figure is reported beside the target.  Both
-measured figures are to be measured.
+over the core area left free by the 16 SRAMs, and the target is 46%.  In the
+outline above the SRAMs leave 81,598 um2 free.  The eight lane footprints
+(31,708 um2) and the top's placed cells fill 45.9% of it, and the top's own
+cells alone fill 7.1%, which is reported beside the target because the row
+of lanes and the memory array fix the outline (placement run i of the top's
+second placement record).  The lane's own utilization is 58.3% on its placed
+database (second lane placement record).
 
 11. Scan
 ========
