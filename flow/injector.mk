@@ -1,5 +1,5 @@
 # ==============================================================================
-# injector.mk    Top level from RTL to placement
+# injector.mk    Top level from RTL to hand-off views
 # ==============================================================================
 # Each stage saves its database in build/injector and keeps a digest of what
 # it read: the content of its scripts, constraints, views and input

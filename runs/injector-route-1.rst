@@ -80,32 +80,37 @@ global route and repair     43 s      setup +6.6 ps, hold +8.8 ps
 detailed route, extraction  106 s     0 violations
 fill and GDS                10 s      938,310 instances in the GDS
 views                       30 s      Liberty and SPEF at SS, TT, FF
-sign-off                    24 min
+sign-off                    24 min    SIGNOFF PASS
 ==========================  ========  ======================================
 
 Sign-off
 --------
 
-The last whole run (``signoff run signoff/injector.toml -j 8 --record``,
-24 minutes) ended as follows:
+The second whole run (``signoff run signoff/injector.toml -j 8 --record``,
+24 minutes) failed only on crossings, with levels open while the lane's own
+run was open. The crossings that failed were the top's pclk handshakes and
+held words into the lanes, which the configuration did not list; they are
+now listed as taken by the lane's own synchronisers and captures. The first
+whole run, before the clock port buffers, had also failed electrical on
+those ports and structure on 22 unread APB inputs (byte address bits 1:0
+and write data outside any field), which are now allowed with the
+interface's reason, and its gate-level simulation failed on the orbit and
+reload runs of the testbench, which pass in the later runs. The third whole
+run on the same layout passes:
 
 .. code-block:: text
 
-    FAIL  crossings    9 of 11 items passed
-    OPEN  levels       0 of 1 items passed
-    SIGNOFF FAIL injector (not signed off): 27 passed; failed: crossings;
-        open: levels
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  drc          3 of 3 items passed, 1453 s
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS injector: 30 passed; not applicable: frozen, antenna,
+        rebuilt, faults
 
-Slack, clocks, electrical, routing, drc, lvs, ir (1.0% drop) and power
-(157.9 mW) pass, with setup at +14.0 ps (SS) and hold at +1.5 ps (FF). The
-crossings that failed are the top's pclk handshakes and held words into the
-lanes, which the configuration did not list; they are now listed as taken by
-the lane's own synchronisers and captures, and ``--only crossings`` passes.
-Levels stays open for as long as the lane's own run is open. The first
-whole run, before the clock port buffers, also failed electrical on those
-ports and structure on 22 unread APB inputs (byte address bits 1:0 and
-write data outside any field), which are now allowed with the interface's
-reason.
+Setup is met by 14.0 ps at SS and hold by 1.5 ps at FF, the static drop is
+1.0%, the power 157.9 mW, and the registers on port paths lie within
+35.8 ps of the mean.
 
 Targets outside sign-off
 ------------------------
