@@ -224,8 +224,11 @@ check-floorplan-ci: check-floorplan-injector check-floorplan-injector-negative
 # Checks and picture
 # ------------------------------------------------------------------------------
 
-injector-early: injector-place
-	signoff run signoff/injector.toml -j $(THREADS) --early $(INJECTOR_BUILD)/place.def
+# The early check reads the synthesized netlist, because the placed DEF's
+# lane pins must match the lane's final abstract, which a fresh checkout has
+# not built; the top's placement is held to its targets by the floorplan check.
+injector-early: injector-synth
+	signoff run signoff/injector.toml -j $(THREADS) --early $(INJECTOR_BUILD)/synth.v
 
 injector-picture: injector-place
 	PICTURE_DEF=$(INJECTOR_BUILD)/place.def PICTURE_PNG=$(INJECTOR_BUILD)/place.png \
