@@ -47,6 +47,8 @@ under [runs/](runs/).
 | DRC, LVS, router | clean | clean at both levels | both sign-off runs |
 | Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | CI |
 | Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | CI |
+| Scan shift through all 36 chains | every chain shifts | 38,655 flops, no miss, on the signed-off netlists | own check, commit e87ff49 |
+| No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
 | Placed cells | 22,000 a lane, 191,000 in all (planned) | lane 11,893, top 45,771 (with buffers and taps), all 96,521 | sign-off runs |
 
 RTL freeze is declared at commit 09a26ff, where coverage joined CI. The RTL
@@ -66,7 +68,13 @@ figure.
   against 100 ps.
 * `make signoff` (both levels from a clean checkout, the sign-off command and
   the own scripts) has not been run whole in one go; its parts were run
-  stage by stage on the build above.
+  stage by stage on the build above. The flat timing script across the
+  hierarchy has not been run on the final routed top.
+* The 16 bank read-select registers are clocked 60 ps early to close the
+  read gather. This is useful skew outside the specification's two scheduled
+  groups, and it has not had the review that an architecture change needs.
+* Hold at FF on the top has only 1.5 ps of margin, and the latest SRAM clock
+  pin at SS lies 0.2 ps inside its 20 ps window.
 * The lane's planned size of 22,000 cells was corrected in the specification
   to the measured one, because the lane holds about half of that with the
   word delay at its largest depth of 16; no logic was added to reach a size.
