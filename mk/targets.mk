@@ -61,7 +61,7 @@ endef
 # does not stop the later ones, so that one run shows every miss.
 signoff:
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory injector-views
+	$(MAKE) --no-print-directory injector-views INJECTOR_LANE_VIEWS=$(BUILD)/lane/views
 	@mkdir -p $(TARGETS_BUILD); rm -f $(TARGETS_BUILD)/signoff.failed
 	signoff run signoff/lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane || touch $(TARGETS_BUILD)/signoff.failed
 	signoff run signoff/injector.toml -j $(THREADS) --out $(SIGNOFF_OUT)/injector || touch $(TARGETS_BUILD)/signoff.failed
