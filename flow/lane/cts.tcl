@@ -16,34 +16,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# core_clk and tx_clk get trees of their own from strong buffers.  The skew
-# limit keeps the port registers well inside the 44.6 ps of the core_clk
-# mean that sign-off allows them.
+# core_clk and tx_clk get trees of their own from fast buffers.  The lane's
+# core_clk registers set the top's clock insertion: the top balances its own
+# registers to within 70 ps of them, under a limit of 350 ps.  With regular
+# threshold buffers the lane took 209 ps from its pin, with fast ones 134 ps,
+# and with the strongest buffer at the root 120 ps.  The skew limit keeps
+# the port registers well inside the 44.6 ps of the core_clk mean that
+# sign-off allows them.  The two trees end within about 10 ps of each other,
+# so in shift mode, where both carry scan_clk, the mean arrival that the port
+# delays count from lies inside the registers' spread and not in a gap
+# between the trees.
 
-set clock_root    BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set clock_root    BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 40
 
-# ------------------------------------------------------------------------------
-# Balance of the two trees in shift mode
-# ------------------------------------------------------------------------------
-# In shift mode both trees carry scan_clk.  The tx_clk tree is one level
-# deeper, and at SS its registers were 31 ps later than the core_clk ones,
-# so the mean arrival fell in the gap between the trees.  The register that
-# the port delays take as their reference then depended on the corners
-# loaded, and sign-off, with one corner a session, saw 21 ps less hold at
-# the read-bus inputs than this flow.  A buffer ahead of the core_clk root
-# delays that tree by about the same amount.  The core_clk insertion stays
-# far below its 600 ps limit.
-
 set ::clock_tree_built 1
-estimate_parasitics -placement
-
-insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clock_balance -net_name core_clk_balanced
-detailed_placement
 estimate_parasitics -placement
 
 foreach corner $corners {
