@@ -11,7 +11,7 @@ Usage: offset_table.py SS.tsv FF.tsv OUT.rst INPUT...
 import re
 import sys
 
-PLAN = {"mem_sram": {"SS": -100.0, "FF": -60.0}, "mem_loop": {"SS": -60.0, "FF": -35.0}}
+PLAN = {"mem_sram": {"SS": -30.0, "FF": -18.0}, "mem_loop": {"SS": -15.0, "FF": -9.0}}
 MEMBERS = {"mem_sram": "clock pins of the 16 SRAMs", "mem_loop": "registers under u_slot_sched/u_loop"}
 TOLERANCE = 20.0
 BOUND = 150.0

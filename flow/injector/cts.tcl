@@ -39,70 +39,67 @@ proc buffers_behind {net} {
 }
 
 # ------------------------------------------------------------------------------
-# Lanes off the tree
+# Clock mux beside its port
 # ------------------------------------------------------------------------------
-# Each lane clocks its registers about 210 ps after its core_clk pin at SS.
-# Balanced against that in one tree, the far lanes would set every
-# register's latency near 480 ps, so the lanes are taken off while the tree
-# is built and get a short branch of their own from its root afterwards.
+# The core_clk mux also takes scan_clk from the east edge, and the placer
+# leaves it between the two.  The tree starts at the mux, so it is moved
+# next to the core_clk port, with any buffers between the two.
 
-set lane_insts {}
+lassign [buffers_behind [[$block findBTerm core_clk] getNet]] port_chain port_loads
+if {[llength $port_loads] != 1} {
+    error "cts: core_clk reaches [llength $port_loads] cells behind its buffers, not one clock mux"
+}
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+foreach inst [concat $port_chain $port_loads] {
+    $inst setLocation [[$block getCoreArea] xMin] $port_y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Groups off the tree
+# ------------------------------------------------------------------------------
+# The tree builder balances every sink it is given, so it is given only the
+# ordinary registers.  The memories and the loop registers are scheduled
+# early, and each lane clocks its registers about 120 ps after its core_clk
+# pin at SS; on one tree, with the offsets asked as latencies, the builder
+# delayed the ordinary registers to meet them, which took their insertion to
+# 490 ps.  Each group gets a branch of its own from the tree's root instead.
+
+set lane_insts  {}
+set lane_pins   {}
+set memory_pins {}
+set loop_pins   {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane"} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "lane"} {
         lappend lane_insts $inst
+        lappend lane_pins [$inst getName]/core_clk
         [$inst findITerm core_clk] disconnect
+    } elseif {$master eq "fakeram7_256x256"} {
+        lappend memory_pins [$inst getName]/clk
+        [$inst findITerm clk] disconnect
+    } elseif {[regexp {^u_slot_sched[./]u_loop[./]} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend loop_pins [$inst getName]/CLK
+        [$inst findITerm CLK] disconnect
     }
+}
+if {[llength $lane_pins] != 8 || [llength $memory_pins] != 16 || [llength $loop_pins] == 0} {
+    error "cts: [llength $lane_pins] lanes, [llength $memory_pins] memories and [llength $loop_pins] loop registers"
 }
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# The memory clock pins and the loop registers carry their offsets as
-# latencies, which the tree builder turns into shorter branches and then
-# removes, so only the tree holds them.  Fast buffers keep each level near
-# 30 ps; the clock gates of the load port are copied next to their
-# registers.
-
-# The builder lands the memories about 10 ps later than it is asked to, so
-# they are asked for 10 ps more than the plan.  The loop registers come out
-# near their plan on placement wires and about 10 ps earlier on global
-# routes, so they are asked for 2 ps more.
-set aim {mem_sram -110.0 mem_loop -62.0}
-set groups [offset_groups]
-foreach group {mem_sram mem_loop} {
-    set_clock_latency -clock core_clk [dict get $aim $group] [dict get $groups $group]
-}
-
-# Each bank's read select register sits alone at the far end of its pin
-# channel, where global routes left its clock 50 ps late, and it starts the
-# gather's slowest path.  It is clocked 60 ps early on purpose, which keeps
-# it near the 100 ps skew of the ordinary registers; its own input is the
-# memory's enable, which the memory takes 100 ps earlier still.
-set read_selects [get_pins -hierarchical u_bank*/read_q*/CLK]
-set_clock_latency -clock core_clk -60.0 $read_selects
+# Fast buffers keep each level near 30 ps; the clock gates of the load port
+# are copied next to their registers.
 
 set clock_root    BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 40 \
-    -latency_as_skew -clone_clock_gates
-
-# The builder gives each memory clock pin a leaf buffer of its own, and the
-# BUFx8 leaves left the memories 20 ps later than planned at SS.  The
-# strongest buffer takes them to the plan; at FF the offset moves by about
-# half as much, which stays inside its window.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
-        continue
-    }
-    set net    [[$inst findITerm clk] getNet]
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    set loads  [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-    if {$loads == 1 && [string match BUF* [[$driver getMaster] getName]]} {
-        replace_cell [$driver getName] $clock_root
-    }
-}
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 25 -clone_clock_gates
 
 # The builder buffers each port's short net into its clock mux with two
 # levels, which only adds delay ahead of the whole tree, so one buffer
@@ -122,56 +119,53 @@ foreach port {core_clk pclk tx_clk0 tx_clk1 tx_clk2 tx_clk3 tx_clk4 tx_clk5 tx_c
 }
 
 set ::clock_tree_built 1
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Lane branch
+# Branches
 # ------------------------------------------------------------------------------
-# It hangs on the net behind the tree's root buffer: a buffer above the
-# middle of the lane row drives one for each half of the row, near its four
-# lanes.
+# Each branch starts at a buffer beside the tree's root buffer, on the net
+# behind it, and the tree builder builds the branch below that buffer with
+# the functional tree held as it stands.  Buffers ahead of the branch's
+# first buffer then delay it to its aim.  A branch buffered by hand, with its
+# buffers at the middle of each group, ended 165 ps late: the memories'
+# clock pins lie on the array's outer edges, and each group's net was long.
 
 set root_net    [[[dict get $mux_of core_clk] findITerm Y] getNet]
 set root_buffer [lindex [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 set source_net  [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] root_x root_y
+set root_xy [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
-# Pins are named as INSTANCE/PIN
-proc iterm_of {name} {
-    regexp {^(.*)/([^/]+)$} $name -> inst pin
-    [[ord::get_db_block] findInst $inst] findITerm $pin
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-proc mean_location {names} {
-    set xs {}
-    set ys {}
-    foreach name $names {
-        lassign [[iterm_of $name] getAvgXY] found x y
-        lappend xs [ord::dbu_to_microns $x]
-        lappend ys [ord::dbu_to_microns $y]
+# Pins are named as INSTANCE/PIN.  Returns the input pin of the branch's
+# first buffer.
+proc build_branch {name source_net pins} {
+    global root_xy clock_root clock_buffers
+    foreach pin $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst term
+        [[[ord::get_db_block] findInst $inst] findITerm $term] connect $source_net
     }
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set head [insert_buffer -buffer_cell $clock_root -load_pins [get_pins $pins] -location $root_xy \
+        -buffer_name $name -net_name $name]
+    detailed_placement
+    estimate_parasitics -placement
+    set standing [get_cells {clkbuf_* *_clock* *u_icg*}]
+    set_dont_touch $standing
+    set net [[[[ord::get_db_block] findInst [get_full_name $head]] findITerm Y] getNet]
+    clock_tree_synthesis -clk_nets [list [$net getName]] \
+        -root_buf $clock_root -buf_list $clock_buffers -max_skew 20
+    unset_dont_touch $standing
+    return [get_full_name $head]/A
 }
 
-# groups: lists of pin names; the branch's buffers are named after name
-proc hang_branch {name source_net groups cell} {
-    set drivers {}
-    set index 0
-    foreach group $groups {
-        foreach pin $group {
-            [iterm_of $pin] connect $source_net
-        }
-        set driver [insert_buffer -buffer_cell $cell -load_pins [get_pins $group] -location [mean_location $group] \
-            -buffer_name ${name}_$index -net_name ${name}_$index]
-        lappend drivers [get_full_name $driver]/A
-        incr index
-    }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $drivers] -location [mean_location $drivers] \
-        -buffer_name $name -net_name $name
-}
-
-set lane_insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $lane_insts]
-set lane_pins [lmap lane $lane_insts { string cat [$lane getName] /core_clk }]
-hang_branch lane_clock $source_net [list [lrange $lane_pins 0 3] [lrange $lane_pins 4 7]] $clock_root
+set lane_head   [build_branch lane_clock   $root_net $lane_pins]
+set memory_head [build_branch memory_clock $root_net $memory_pins]
+set loop_head   [build_branch loop_clock   $root_net $loop_pins]
 
 detailed_placement
 estimate_parasitics -placement
@@ -189,10 +183,6 @@ proc lane_insertion {corner {pin core_clk}} {
     return $delay
 }
 
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
 proc arrivals {scene} {
     global lane_pins
     set groups  [offset_groups]
@@ -200,6 +190,47 @@ proc arrivals {scene} {
     set inside  [lane_insertion [lindex [split $scene _] 0]]
     set lane    [mean [lmap pin $lane_pins { expr {[clock_arrival [get_pins $pin] $scene core_clk] + $inside} }]]
     list $top $lane
+}
+
+# Buffers ahead of a branch's first cell until its pins' mean arrival at SS
+# reaches aim less 5 ps; each adds about 15 ps.  Returns that mean.
+proc delay_branch {name head_pin pins aim} {
+    for {set step 0} {$step < 16} {incr step} {
+        set now [mean [lmap pin $pins { clock_arrival [get_pins $pin] SS core_clk }]]
+        if {$now >= $aim - 5.0} {
+            break
+        }
+        set head [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $head_pin] \
+            -buffer_name ${name}_delay -net_name ${name}_delay]
+        set head_pin [get_full_name $head]/A
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $now
+}
+
+# The lanes' registers come last: their branch is the longest, and each lane
+# adds about 120 ps inside.  The ordinary registers are delayed, by buffers
+# ahead of the tree's root buffer, until the lanes' registers are at most
+# lane_lead after them, which keeps both within the 100 ps skew limit.  The
+# aims of the scheduled groups then count from the ordinary registers' mean
+# at SS.  A branch that comes out later than its aim is not cut back here:
+# the offset report and the own checks show it.
+set lane_lead 70.0
+lassign [arrivals SS] register_mean lane_mean
+set register_aim [expr {max($register_mean, $lane_mean - $lane_lead)}]
+set register_pins [dict get [offset_groups] registers]
+set register_mean [delay_branch register_clock [get_full_name [get_pins [$root_buffer getName]/A]] \
+    [lmap pin $register_pins { get_full_name $pin }] $register_aim]
+puts [format "cts: SS registers at %.1f ps, aim %.1f ps, lane registers %.1f ps" $register_mean $register_aim $lane_mean]
+
+set inside_SS [lane_insertion SS]
+foreach {name head pins aim} [list \
+        memory_clock $memory_head $memory_pins [expr {$register_mean + [lindex [dict get $offset_plan mem_sram] 0]}] \
+        loop_clock   $loop_head   $loop_pins   [expr {$register_mean + [lindex [dict get $offset_plan mem_loop] 0]}] \
+        lane_clock   $lane_head   $lane_pins   [expr {$register_mean - $inside_SS}]] {
+    set now [delay_branch $name $head $pins $aim]
+    puts [format "cts: SS %s at %.1f ps, aim %.1f ps, registers %.1f ps" $name $now $aim $register_mean]
 }
 
 foreach scene {SS FF} {
@@ -253,7 +284,7 @@ for {set step 0} {$step < 16} {incr step} {
 # The functional trees are held as they are, or the builder resizes them
 # for the scan clock.
 
-set functional_tree [get_cells {clkbuf_* lane_clock* apb_clock_delay* *u_icg*}]
+set functional_tree [get_cells {clkbuf_* lane_clock* memory_clock* loop_clock* apb_clock_delay* *u_icg*}]
 set_dont_touch $functional_tree
 
 set scan_net [[$block findBTerm scan_clk] getNet]

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 #                 group     SS       FF
-set offset_plan {mem_sram {-100.0  -60.0}
-                 mem_loop {-60.0   -35.0}}
+set offset_plan {mem_sram {-30.0  -18.0}
+                 mem_loop {-15.0    -9.0}}
 set offset_tolerance 20.0
 set offset_limit     150.0
 

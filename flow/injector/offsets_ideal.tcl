@@ -9,8 +9,8 @@
 set offset_corner [expr {[info exists ::env(INJECTOR_CORNER)] ? $::env(INJECTOR_CORNER) : "SS"}]
 
 #                    SS        FF
-set memory_offset  [dict get {SS -100.0  FF -60.0} $offset_corner]
-set loop_offset    [dict get {SS  -60.0  FF -35.0} $offset_corner]
+set memory_offset  [dict get {SS  -30.0  FF -18.0} $offset_corner]
+set loop_offset    [dict get {SS  -15.0  FF  -9.0} $offset_corner]
 
 # ------------------------------------------------------------------------------
 # mem_sram: clock pins of the sixteen memories
