@@ -158,17 +158,19 @@ for {set index 1} {$index < 8} {incr index} {
 # pair mirrored about a 12 um pin channel, with their pins facing it; links 0
 # to 3 are in the north row and 4 to 7 in the south row, west to east.  The
 # south row is also flipped north to south, so that the read outputs of all
-# sixteen banks face the 16 um channel between the rows, where the gather,
+# sixteen banks face the 20 um channel between the rows, where the gather,
 # the read register and the loop sit.  With the address and clock pins on
 # that channel instead, the north row's outputs left at the top of the array
 # and its gather crossed the whole row, which missed by 145 ps on global
-# routes.  A 10 um band above the array holds the load port under its pins,
+# routes.  The channel is 20 um wide: at 16 um the gather's wires overflowed
+# its horizontal tracks where the pin channels open into it (2,891 nets
+# across 2,608 tracks on global routes).  A 10 um band above the array holds the load port under its pins,
 # and the band between the array and the lanes takes the slot counters and
 # the read-bus distribution.
 
 set pin_channel   12.0
 set pair_gap      8.0
-set row_channel   16.0
+set row_channel   20.0
 set north_band    10.0
 
 set pair_w    [expr {2 * $sram_w + $pin_channel}]
@@ -217,12 +219,20 @@ foreach {lane_pin port_format} {phy_data phy%d_data tx_clk tx_clk%d tx_rst_n tx_
     }
 }
 
+# core_clk enters the west edge level with the channel between the memory
+# rows.  The top's registers lie in three bands, under the load port, in that
+# channel and between the array and the lanes; from there the tree is about
+# as far from each band's east end, and its registers came out 29 ps earlier
+# on estimated wires than with the pin at the lanes' height.
+set channel_y [expr {$south_y + $sram_h + $row_channel / 2}]
+place_pin -pin_name core_clk -layer M4 -location [list 0.25 $channel_y] -pin_size {0.5 0.024} -force_to_die_boundary
+
 set array_x1  [expr {$array_x0 + $array_w}]
 set lanes_top [expr {$core_y0 + $lane_h}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $array_x0 $array_x1] \
     -pin_names [get_ports {ld_*}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $lanes_top $core_y1] \
-    -pin_names [get_ports {ttc_* apb_* core_clk core_rst_n pclk presetn}]
+    -pin_names [get_ports {ttc_* apb_* core_rst_n pclk presetn}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $lanes_top $core_y1] \
     -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -22,10 +22,10 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Signals use M2 to M7, clock trunks M5 to M7.  The reserved M7 tracks are
 # missing from the track grid and blocked, so the router never counts them.
-# A quarter of each layer is held back for the detailed router.
+# A fifth of each layer is held back for the detailed router.
 
 set_routing_layers -signal M2-$target(top_layer) -clock M5-$target(top_layer)
-set_global_routing_layer_adjustment M2-$target(top_layer) 0.25
+set_global_routing_layer_adjustment M2-$target(top_layer) 0.20
 
 global_route -congestion_report_file $reports/congestion.rpt
 

@@ -103,8 +103,11 @@ foreach sram [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# At a density of 0.60 the gather's first OR stages piled up at the mouth of
+# one pin channel, at 60% of its area against about 40% in the others, and
+# detailed routing left 163 violations there.  At 0.55 the top routed clean.
 
-global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
 
 # ------------------------------------------------------------------------------
 # Scan chains
