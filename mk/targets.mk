@@ -58,13 +58,14 @@ endef
 # ------------------------------------------------------------------------------
 
 # The top's run follows the lane's, whose verdict it reads.  A failing step
-# does not stop the later ones, so that one run shows every miss.
+# does not stop the later ones, so that one run shows every miss.  Each run
+# writes its figures to runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory injector-views INJECTOR_LANE_VIEWS=$(BUILD)/lane/views
 	@mkdir -p $(TARGETS_BUILD); rm -f $(TARGETS_BUILD)/signoff.failed
-	signoff run signoff/lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane || touch $(TARGETS_BUILD)/signoff.failed
-	signoff run signoff/injector.toml -j $(THREADS) --out $(SIGNOFF_OUT)/injector || touch $(TARGETS_BUILD)/signoff.failed
+	signoff run signoff/lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane || touch $(TARGETS_BUILD)/signoff.failed
+	signoff run signoff/injector.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/injector || touch $(TARGETS_BUILD)/signoff.failed
 	$(MAKE) --no-print-directory signoff-scripts || touch $(TARGETS_BUILD)/signoff.failed
 	@test ! -f $(TARGETS_BUILD)/signoff.failed || { echo "signoff: a step failed"; exit 1; }
 
