@@ -136,6 +136,27 @@ the runs are described in *sunlight-inj Specification*, section 13.
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 
+Finding L1 came from the first routed top.  It is a conflict between two
+targets, found by measuring the layout, and the plan's offsets were changed
+as stated in the row.
+
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| No. | Severity | Failing case                                 | Fix                                    | Covered by            |
++=====+==========+==============================================+========================================+=======================+
+| L1  | serious  | The planned offsets of -100 ps (SRAMs) and   | The offsets are fixed at -30 ps (SS)   | The clock and offset  |
+|     |          | -60 ps (loop registers) at SS cannot be      | and -18 ps (FF) for the SRAMs and -15  | checks of make        |
+|     |          | built under the 350 ps insertion limit at    | and -9 ps for the loop registers. At   | signoff; the hold and |
+|     |          | the top's registers. The clock enters on the | placement with ideal clocks the write  | hold-buffer checks at |
+|     |          | west edge, and a branch to the farthest SRAM | data reach the SRAM inputs at least    | FF; the offset table  |
+|     |          | ends about 270 ps after the port at SS, so   | 57.6 ps after the clock at FF, so      |                       |
+|     |          | the registers would end near 370 ps. Built   | these offsets leave about 18 ps of     |                       |
+|     |          | as latencies on one tree, they put the       | hold at every SRAM input. The SRAMs,   |                       |
+|     |          | latest register at 486 ps.                   | the loop registers and the lanes get   |                       |
+|     |          |                                              | branches of their own from the clock   |                       |
+|     |          |                                              | mux.                                   |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+
+
 2. Protocol Models
 ==================
 

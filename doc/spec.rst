@@ -57,8 +57,14 @@ both.
 
 The core_clk tree runs from its west-edge port through its mux to the SRAM
 array, the loop registers, the other top registers and the core_clk port of
-every lane.  The SRAM clock pins and the loop registers are clocked early by
-scheduled offsets (section 6).  Each tx_clkN enters at the south edge under
+every lane.  The port lies level with the channel between the two rows of
+SRAMs, at the middle of the top's registers.  The top's ordinary registers
+have a tree of their own, and the SRAM clock pins, the loop registers and the
+lanes each have a branch of their own from the mux output.  The lanes'
+registers come last, since their branch is the longest and each lane adds
+about 120 ps at SS inside, so the ordinary registers are delayed to end at
+most 70 ps before them.  The SRAM clock pins and the loop registers are
+clocked early by scheduled offsets (section 6).  Each tx_clkN enters at the south edge under
 lane N and drives only that lane.  The insertion delay targets are 350 ps for
 core_clk at the top's registers, 600 ps at the lanes' core_clk registers and
 350 ps for tx_clk.  Skew is held to 80 ps for tx_clk and to 100 ps for
@@ -84,7 +90,7 @@ North centre, about 340 x 175 um      SRAM array in two rows of eight, banks mir
                                       12 um pin channels, pins (M4, left edge) facing the channel
 Pin channels and the row channel      bank gather, loop registers, tag compare, row subtractor, address
                                       and write drivers
-Middle band, about 30 um              slot scheduler counters and read-bus distribution registers
+Middle band, about 25 um              slot scheduler counters and read-bus distribution registers
 West strip                            APB slave and registers, ttc inputs, core_clk and pclk entry,
                                       reset synchronizers
 East strip                            scan ports and test logic
@@ -342,11 +348,23 @@ gather at the normal clock arrival and is not in the loop.
 The SRAM views are typical only, so timing derates them by 10%, which gives
 240 ps from clock to rd_out and 55 ps of setup and of hold.  The roughly 4,260
 SRAM input pins (16 banks of 256 data bits, 8 address bits, write enable and
-chip enable) would each need hold repair at FF at the normal clock arrival.
-The SRAM clock pins are therefore scheduled early, which covers that hold
-requirement and lengthens the read stage.  The loop registers are scheduled
-early by a smaller amount, which hands part of that time back to the stage
-from the loop register to the address pins.
+chip enable) need 63 ps of hold at FF with the hold uncertainty.  The SRAM
+clock pins are scheduled early, which takes part of that hold requirement and
+lengthens the read stage.  The loop registers are scheduled early by a
+smaller amount, which hands part of that time back to the stage from the
+loop register to the address pins.
+
+The planned offsets were first -100 ps at SS and -60 ps at FF for the SRAMs,
+and -60 and -35 ps for the loop registers, sized for hold repair at every
+SRAM input.  The first routed top showed that they cannot be built under the
+insertion limit of 350 ps at the top's registers: the clock enters on the
+west edge, and the SRAM branch ends about 270 ps after the port at SS, so an
+offset of -100 ps puts the registers near 370 ps; with the offsets asked of
+one tree the registers ended at 486 ps.  At placement, with ideal clocks, the
+write data reach the SRAM inputs at least 57.6 ps after the clock at FF, so at
+an offset of 0 ps a single input misses hold, by 0.35 ps, and at -18 ps every
+input has about 18 ps to spare.  The offsets are therefore fixed at the values
+below, which the tree builds with the registers at about 300 ps.
 
 The planned offsets are listed below, relative to the mean core_clk arrival at
 the top's other registers.  They are built in the clock tree, with a shorter
@@ -357,16 +375,16 @@ at SS and at FF, and every offset within plus or minus 150 ps.
 =========  ===========================================  ========  ========  ===============  ===============
 Group      Members                                      Plan SS   Plan FF   Achieved SS      Achieved FF
 =========  ===========================================  ========  ========  ===============  ===============
-mem_sram   clk pin of u_sram in each of the 16 banks    -100 ps   -60 ps    to be measured   to be measured
-mem_loop   every register under u_slot_sched/u_loop     -60 ps    -35 ps    to be measured   to be measured
+mem_sram   clk pin of u_sram in each of the 16 banks    -30 ps    -18 ps    to be measured   to be measured
+mem_loop   every register under u_slot_sched/u_loop     -15 ps    -9 ps     to be measured   to be measured
 =========  ===========================================  ========  ========  ===============  ===============
 
 The planned offsets are confirmed from the placed timing of both loop stages
 and of the SRAM input paths before the first clock tree.  The stage budgets
 that follow from it are derived in section 10.2.  The loop registers sit at the
 end of their scan chains, and the flow repairs hold in shift mode, because a
-scan hop from a register clocked 35 ps early at FF to an ordinary register
-would otherwise fail hold.
+scan hop from a register clocked early to an ordinary register would
+otherwise lose that offset of its hold.
 
 7. Lane
 =======
@@ -657,21 +675,21 @@ planned ones at SS.
 =============================================  ==========  ===========  ==========  ========================  ===========
 Stage                                          Launch      Capture      Window      Fixed costs               Left
 =============================================  ==========  ===========  ==========  ========================  ===========
-SRAM to 256-bit read register                  -100 ps     891.1 ps     991.1 ps    240 + 26.7 ps             724.4 ps
-SRAM to loop register (read stage)             -100 ps     831.1 ps     931.1 ps    240 + 26.7 ps             664.4 ps
-loop register to SRAM address (subtract, mux)  -60 ps      791.1 ps     851.1 ps    55 + 26.7 ps              769.4 ps
-address and write registers to SRAM            0 ps        791.1 ps     791.1 ps    55 + 26.7 ps              709.4 ps
+SRAM to 256-bit read register                  -30 ps      891.1 ps     921.1 ps    240 + 26.7 ps             654.4 ps
+SRAM to loop register (read stage)             -30 ps      876.1 ps     906.1 ps    240 + 26.7 ps             639.4 ps
+loop register to SRAM address (subtract, mux)  -15 ps      861.1 ps     876.1 ps    55 + 26.7 ps              794.4 ps
+address and write registers to SRAM            0 ps        861.1 ps     861.1 ps    55 + 26.7 ps              779.4 ps
 =============================================  ==========  ===========  ==========  ========================  ===========
 
-The read stage to the full read register gains the 100 ps of the early SRAM
-clock, and the stage to the loop register gains 40 ps of it.  The stage from
-the loop register to the address pins gets 891.1 - 100 + 60 = 851.1 ps, less
+The read stage to the full read register gains the 30 ps of the early SRAM
+clock, and the stage to the loop register gains 15 ps of it.  The stage from
+the loop register to the address pins gets 891.1 - 30 + 15 = 876.1 ps, less
 uncertainty and SRAM setup, for the loop register's clock to Q, the
-subtraction, the address mux and the wire.  At FF the SRAM clock is 60 ps
-early, so a path from an ordinary register to an SRAM input needs only
-55 + 8 - 60 = 3 ps of delay to meet hold, and a path from a loop register
-needs 55 + 8 - 25 = 38 ps.  The achieved
-slacks of each stage are to be measured.
+subtraction, the address mux and the wire.  At FF the SRAM clock is 18 ps
+early, so a path from an ordinary register to an SRAM input needs
+55 + 8 - 18 = 45 ps of delay to meet hold, and a path from a loop register,
+clocked 9 ps after the SRAMs, needs 54 ps.  The achieved slacks of each stage
+are to be measured.
 
 10.3 Outline
 ------------
@@ -709,6 +727,12 @@ core            389.12 x 324.54 um     eight lanes and seven 10.01 um channels s
                                        and the north band at the 1.2 aspect
 die             393.44 x 328.86 um     core with its margins
 ==============  =====================  =======================================================
+
+Inside that core the SRAM array is 338 x 188 um: two rows of 84 um with a
+20 um channel between them, 10 um below the north edge, which leaves a middle
+band of 25 um above the lanes.  The channel was 16 um until the first routed
+top with the clock tree of section 2, where the gather's wires overflowed its
+horizontal tracks at the mouths of the pin channels.
 
 10.4 Utilization
 ----------------
