@@ -57,16 +57,22 @@ endef
 # Sign-off, then the own checks
 # ------------------------------------------------------------------------------
 
-# The top's run follows the lane's, whose verdict it reads.  A failing step
+# The lane's views are named to the top's build in full: this make chose the
+# abstract from placement when it read the makefiles, before the lane was
+# routed, and hands that choice on in the environment.  The top's run
+# follows the lane's, whose verdict it reads.  A failing step
 # does not stop the later ones, so that one run shows every miss.  Each run
 # writes its figures to runs/signoff.csv.
+LANE_VIEW_VARS := INJECTOR_LANE_VIEWS=$(BUILD)/lane/views INJECTOR_LANE_LEF=$(BUILD)/lane/views/lane.lef \
+                  INJECTOR_LANE_LIB=$(BUILD)/lane/views/lane_SS.lib
+
 signoff:
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory injector-views INJECTOR_LANE_VIEWS=$(BUILD)/lane/views
+	$(MAKE) --no-print-directory injector-views $(LANE_VIEW_VARS)
 	@mkdir -p $(TARGETS_BUILD); rm -f $(TARGETS_BUILD)/signoff.failed
 	signoff run signoff/lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lane || touch $(TARGETS_BUILD)/signoff.failed
 	signoff run signoff/injector.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/injector || touch $(TARGETS_BUILD)/signoff.failed
-	$(MAKE) --no-print-directory signoff-scripts || touch $(TARGETS_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory signoff-scripts $(LANE_VIEW_VARS) || touch $(TARGETS_BUILD)/signoff.failed
 	@test ! -f $(TARGETS_BUILD)/signoff.failed || { echo "signoff: a step failed"; exit 1; }
 
 signoff-scripts:
