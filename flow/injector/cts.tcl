@@ -392,6 +392,20 @@ set setup_margin 20
 set hold_margin  -1
 
 repair_design_with_case_ports
+
+# test_mode is held in both modes, so the estimate gives the nets behind it
+# no wires and repair leaves them.  Its inverted copy reaches all ten clock
+# muxes, and with the core_clk mux at its port that net read 457 ps of slew
+# at sign-off against a limit of 320.  Its nets are repaired once more with
+# test_mode free in the functional mode, and the constraints are read again
+# afterwards.
+set_mode func
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+read_modes {func constraints/injector_func.sdc shift constraints/injector_shift.sdc}
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 
