@@ -375,9 +375,12 @@ at SS and at FF, and every offset within plus or minus 150 ps.
 =========  ===========================================  ========  ========  ===============  ===============
 Group      Members                                      Plan SS   Plan FF   Achieved SS      Achieved FF
 =========  ===========================================  ========  ========  ===============  ===============
-mem_sram   clk pin of u_sram in each of the 16 banks    -30 ps    -18 ps    to be measured   to be measured
-mem_loop   every register under u_slot_sched/u_loop     -15 ps    -9 ps     to be measured   to be measured
+mem_sram   clk pin of u_sram in each of the 16 banks    -30 ps    -18 ps    offset table     offset table
+mem_loop   every register under u_slot_sched/u_loop     -15 ps    -9 ps     offset table     offset table
 =========  ===========================================  ========  ========  ===============  ===============
+
+The achieved offsets of the routed design are listed in *sunlight-inj
+Scheduled Clock Offsets*, which the offset table script writes.
 
 The planned offsets are confirmed from the placed timing of both loop stages
 and of the SRAM input paths before the first clock tree.  The stage budgets

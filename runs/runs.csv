@@ -25,3 +25,15 @@ lane-route-1b,lane,cts,70.0,0.0,10.0,,,2292.2,11624,752907c
 lane-route-1b,lane,route,80.4,0.0,6.2,0,0,2313.4,11893,752907c
 lane-signoff-1,lane,signoff,80.4,0.0,6.2,0,0,2286.5,11893,d6a29a8
 injector-signoff-3,injector,signoff,14.0,0.0,1.5,0,0,6043.2,45771,e87ff49
+lane-route-2,lane,cts,88.2,0.0,10.0,,,2271.4,11463,d98d04d
+lane-route-2,lane,route,95.9,0.0,9.5,,0,,,d98d04d
+lane-signoff-2,lane,signoff,97.9,0.0,3.0,0,0,2266.4,11698,102ad41
+injector-route-2c,injector,cts,29.3,0.0,9.7,,,,,bd031b4
+injector-route-2d,injector,cts,38.6,0.0,6.0,,,,,bd031b4
+injector-route-2e,injector,groute,,,,,,,,bd031b4
+injector-route-2g,injector,groute,-0.7,-0.7,9.1,,,,,bd031b4
+injector-route-2g,injector,route,,,,,163,,,bd031b4
+injector-route-2h,injector,route,66.1,0.0,10.5,,0,,,6e782e0
+injector-route-2,injector,route,53.7,0.0,4.9,,0,,,102ad41
+injector-signoff-4,injector,signoff,59.5,0.0,2.6,0,0,6134.2,46845,102ad41
+injector-route-2j,injector,route,61.6,0.0,10.8,,0,,,102ad41

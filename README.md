@@ -14,70 +14,89 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-Both levels are routed to GDS, and the sign-off command gives SIGNOFF PASS
-on each: the lane in run [lane-signoff-1](runs/lane-signoff-1.rst) (layout
-of commit b8f9368, bench of commit d6a29a8) and the top in run
-injector-signoff-3 of [the top's route record](runs/injector-route-1.rst)
-(commit e87ff49). **The design is not signed off yet**, because two targets
-that the project's own scripts measure are missed (see Open items), and
-`make signoff` has not yet been run whole from a clean checkout.
+Both levels are routed to GDS, and `make signoff`, run whole from a clean
+checkout of commit 102ad41, gives SIGNOFF PASS on each: the lane in run
+lane-signoff-2 ([lane record](runs/lane-route-2.rst)) and the top in run
+injector-signoff-4 ([top record](runs/injector-route-2.rst)). Every figure
+below comes from that run unless it names another. **The design is not
+signed off yet**: the project's own flat timing across the hierarchy misses
+hold in shift mode (see Open items).
 
 The table below gives the targets of the specification against the measured
-results. Each figure names the run that made it; the runs and their commits
-are listed in [runs/runs.csv](runs/runs.csv) and described in the records
-under [runs/](runs/).
+results. The runs and their commits are listed in
+[runs/runs.csv](runs/runs.csv), the sign-off command's figures in
+[runs/signoff.csv](runs/signoff.csv), and each run is described in the
+records under [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +80.4 ps, top +14.0 ps | lane-signoff-1, injector-signoff-3 |
-| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +6.2 ps, top +1.5 ps | lane-signoff-1, injector-signoff-3 |
+| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +97.9 ps, top +59.5 ps | lane-signoff-2, injector-signoff-4 |
+| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +3.0 ps, top +2.6 ps | lane-signoff-2, injector-signoff-4 |
+| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +13.7 ps, hold +2.6 ps; shift: hold -27.7 ps at SS, -61.5 ps at FF (missed) | own check, make signoff |
 | Payload per lane and crossing | 512 bits | 512 bits | bench workload, both sign-off runs |
-| Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.822 ns, spread 0.026 ns | injector-signoff-3 |
+| Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.796 to 17.822 ns | injector-signoff-4 |
 | Utilization, lane (placed) | 58% | 58.3% | lane-place-2 |
-| Utilization, top (placed, lanes at footprint) | 46% | 45.9% (top's own cells 7.1%) | injector-place-2 run i |
-| Channels between lanes | <= 12 um | 10.01 um | injector-place-2 run i |
-| SLVT share | <= 35% | lane 0.5%, top 9.1%, whole 3.3% | own check, routed databases |
-| Hold buffers | < 10% of cell area | lane 3.1%, top 8.4% | own check, routed databases |
-| core_clk insertion, top registers | <= 350 ps | 486.4 ps (missed) | own check, flat, SS |
-| core_clk insertion, lane registers | <= 600 ps | 245 ps in the lane alone; flat figure in the top's route record | lane-route-1b |
-| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 232 ps, 43 ps at SS | lane-route-1b |
-| core_clk skew outside the scheduled groups | <= 100 ps | 104.6 ps at SS (missed), 87.8 ps at FF | own check, flat |
+| Utilization, top (placed, lanes at footprint) | 46% | 45.9% (top's own cells 7.1%) | floorplan check, commit 6e782e0 |
+| Channels between lanes | <= 12 um | 10.01 um | floorplan check, commit 6e782e0 |
+| SLVT share | <= 35% | lane 1.6%, top 7.4%, whole 3.5% | own check |
+| Hold buffers | < 10% of cell area | lane 2.88%, top 7.17% | own check |
+| core_clk insertion, top registers | <= 350 ps | 341.6 ps at SS, 225.4 ps at FF | own check, flat |
+| core_clk insertion, lane registers | <= 600 ps | 380.3 ps at SS | own check, flat |
+| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 175.0 ps, 2.9 ps at SS | own check, flat |
+| core_clk skew outside the scheduled groups | <= 100 ps | 66.0 ps at SS, 64.0 ps at FF | own check, flat |
 | Scheduled offsets, each member | within 20 ps of plan, within 150 ps | met at SS and FF ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
-| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 1.01%, lane 0.18% | injector-signoff-3, lane-signoff-1 |
+| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 0.84%, lane 0.24% | injector-signoff-4, lane-signoff-2 |
 | DRC, LVS, router | clean | clean at both levels | both sign-off runs |
-| Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | CI |
-| Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | CI |
-| Scan shift through all 36 chains | every chain shifts | 38,655 flops, no miss, on the signed-off netlists | own check, commit e87ff49 |
+| Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | both sign-off runs, CI |
+| Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | both sign-off runs, CI |
+| Scan shift through all 36 chains | every chain shifts | 38,655 flops, no miss | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
-| Placed cells | 22,000 a lane, 191,000 in all (planned) | lane 11,893, top 45,771 (with buffers and taps), all 96,521 | sign-off runs |
+| Placed cells | 22,000 a lane, 191,000 in all (planned) | lane 11,698, top 46,845 (with buffers and taps), all 140,429 | both sign-off runs |
+
+The scheduled offsets are those fixed in the specification after the first
+routed top: -30 ps (SS) and -18 ps (FF) at the SRAM clock pins, -15 and -9
+ps at the loop registers. The plan's first values of -100 and -60 ps could
+not be built under the 350 ps insertion limit (review finding L1 in
+[doc/design_review.rst](doc/design_review.rst)).
+
+Measured sizes at commit 102ad41: the lane synthesizes to 9,891 cells,
+places and routes to 11,698 cells of 2,266.4 um2 in a 39.04 x 101.52 um
+footprint; the top synthesizes to 17,439 cells of its own and routes to
+46,845 cells of 6,134.2 um2 in a 393.44 x 328.86 um die, with 16 SRAMs of
+76,396 um2.
 
 RTL freeze is declared at commit 09a26ff, where coverage joined CI. The RTL
-has not changed since commit 85d0e36.
-After it, an RTL change needs a reason from a report, a review or a failing
-test.
+has not changed since commit 85d0e36. After it, an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Open items
 
-The items below are open, and each stands in `signoff/pending` with its
-figure.
+The first item stands in `signoff/pending` as two rows, with its figures.
 
-* core_clk insertion at the top's registers is 486.4 ps at SS against 350 ps.
-  The clock enters on the west edge and the farthest registers lie 390 um
-  east, while the memories' early offset is built as a shorter branch.
-* core_clk skew over the ordinary registers of both levels is 104.6 ps at SS
-  against 100 ps.
-* `make signoff` (both levels from a clean checkout, the sign-off command and
-  the own scripts) has not been run whole in one go; its parts were run
-  stage by stage on the build above. The flat timing script across the
-  hierarchy has not been run on the final routed top.
-* The 16 bank read-select registers are clocked 60 ps early to close the
-  read gather. This is useful skew outside the specification's two scheduled
-  groups, and it has not had the review that an architecture change needs.
-* Hold at FF on the top has only 1.5 ps of margin, and the latest SRAM clock
-  pin at SS lies 0.2 ps inside its 20 ps window.
+* Flat hold in shift mode misses by 27.7 ps at SS (28 endpoints) and
+  61.5 ps at FF (43 endpoints). The misses are inside the lanes, on the
+  crossings from transmit to core registers, which shift mode times as
+  paths of scan_clk: at the top, scan_clk reaches a lane's core_clk pin
+  through the core_clk mux on the west edge and the lanes' branch, about
+  150 ps at SS after it reaches the tx_clk pin. On a trial layout the lanes'
+  scan inputs also missed at FF, because the lane's model is written in the
+  functional mode and gives the top no hold need on them. A trial fix (the
+  transmit trees delayed in shift mode, delay cells ahead of the lane's
+  synchronizers and on the lanes' scan inputs) passed at SS and still missed
+  by 45.1 ps at FF; it is described in the top record and not committed.
+* The same misses are not seen by the sign-off command, which times each
+  lane by its model at the top and each lane with both its clock pins on one
+  scan clock alone.
+* Margins are thin: insertion at the top's registers is 8.4 ps under its
+  limit, hold at FF is +2.6 ps at the top and +3.0 ps in the lane, and flat
+  hold at FF in the functional mode is +2.6 ps.
+* On the flat check the SRAM clock pins lie up to 5.8 ps after their plan
+  at SS and 7.7 ps at FF, inside the 20 ps windows.
 * The lane's planned size of 22,000 cells was corrected in the specification
   to the measured one, because the lane holds about half of that with the
   word delay at its largest depth of 16; no logic was added to reach a size.
+* The top's GDS stage is rerun whenever make is called with other view
+  variables than the run that built it; its output is the same merge.
 
 ## Documents
 
