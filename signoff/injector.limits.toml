@@ -4,6 +4,8 @@
 
 kind  = "block"
 kit   = "asap7"
+
+# Twice the estimate of 15,000 cells of the top's own logic
 cells = 30000
 
 # ------------------------------------------------------------------------------
@@ -108,3 +110,14 @@ max    = 30.0
 figure = "header_latency_spread_ns"
 value  = "bench_max_header_latency_ns - bench_min_header_latency_ns"
 max    = 2.495
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Fixed at RTL freeze from the 46% utilization of the area left free by the
+# SRAMs: top cells and the eight lane footprints (37,842 um2) over 0.46, the
+# 16 SRAMs (44,688 um2) and the core margins give about 130,000 um2.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 130000

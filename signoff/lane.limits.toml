@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 44000
+
+# Twice the corrected estimate of about 10,000 synthesized cells
+cells = 20000
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -45,3 +47,13 @@ corner = "SS"
 [routing]
 top_layer        = "M5"
 top_supply_layer = "M5"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Fixed at RTL freeze from the 58% utilization of the placed lane: about
+# 2,200 um2 of placed cells over 0.58 and the core margins give 4,000 um2.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4000
