@@ -6,9 +6,13 @@ set_thread_count $::env(THREADS)
 
 set platform $::env(PLATFORM_DIR)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+# The extraction reads the same LEF files again, so they are kept in a list
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $lef_files {
+    read_lef $lef
 }
 
 # ------------------------------------------------------------------------------

@@ -4,8 +4,10 @@
 
 source flow/common/corners.tcl
 
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $::env(INJECTOR_LANE_LEF)
+foreach lef [list $platform/lef/fakeram7_256x256.lef $::env(INJECTOR_LANE_LEF)] {
+    read_lef $lef
+    lappend lef_files $lef
+}
 
 # The memory has a typical view only, in ns, so it comes last
 foreach corner $corners {
