@@ -6,7 +6,7 @@
 # database, and the tool versions.  A stage whose digest is unchanged is
 # skipped, whatever the files' dates.
 
-.PHONY: injector-synth injector-floorplan injector-place injector-cts injector-groute injector-route \
+.PHONY: injector-synth injector-floorplan injector-place injector-cts injector-groute injector-route injector-eco \
         injector-finish injector-views injector-early injector-picture injector-routed-picture
 
 PLATFORM_DIR          ?= $(FLOW_HOME)/platforms/asap7
@@ -29,10 +29,13 @@ INJECTOR_REPORT       := flow/common/report.tcl flow/common/scene_report.tcl flo
 
 export PLATFORM_DIR THREADS INJECTOR_LANE_LEF INJECTOR_LANE_LIB INJECTOR_LANE_VIEWS
 
-# $(call injector_stage,NAME,INPUTS,OUTPUT,COMMAND)
+# $(call injector_stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS])
+# The digest takes SETTINGS in place of the command where they are given,
+# so that a stage whose command names its inputs by path reruns only when
+# their content changes.
 define injector_stage
 	@mkdir -p $(INJECTOR_BUILD)
-	@digest=$$( { $(TOOL_VERSIONS); echo '$(4)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { $(TOOL_VERSIONS); echo '$(or $(5),$(4))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(strip $(3)) ] && [ "$$(cat $(INJECTOR_BUILD)/$(1).digest 2>/dev/null)" = "$$digest" ]; then \
 	    echo "injector $(1): inputs unchanged, $(strip $(3)) kept"; \
 	else \
@@ -53,9 +56,9 @@ endef
 # The lane's hand-off views once they are built, else an abstract and slow
 # model written from the lane's placement.
 
-$(INJECTOR_ABSTRACT)/lane.lef $(INJECTOR_ABSTRACT)/lane_SS.lib &: lane-place $(BUILD)/lane/model_func.sdc flow/injector/lane_abstract.tcl
+$(INJECTOR_ABSTRACT)/lane.lef $(INJECTOR_ABSTRACT)/lane_SS.lib &: lane-place constraints/lane_model.sdc flow/injector/lane_abstract.tcl
 	@mkdir -p $(INJECTOR_ABSTRACT)
-	env LANE_IN=$(BUILD)/lane/place.odb LANE_MODEL_SDC=$(BUILD)/lane/model_func.sdc LANE_ABSTRACT=$(INJECTOR_ABSTRACT) \
+	env LANE_IN=$(BUILD)/lane/place.odb LANE_MODEL_SDC=constraints/lane_model.sdc LANE_ABSTRACT=$(INJECTOR_ABSTRACT) \
 	    $(PNR) flow/injector/lane_abstract.tcl > $(INJECTOR_BUILD)/lane_abstract.log 2>&1
 
 # ------------------------------------------------------------------------------
@@ -141,15 +144,31 @@ INJECTOR_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
                  $(abspath $(INJECTOR_LANE_VIEWS)/lane.gds)
 INJECTOR_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-injector-finish: injector-route
-	$(call injector_stage,finish,$(INJECTOR_BUILD)/route.odb $(INJECTOR_VIEWS) flow/injector/finish.tcl,\
+# ------------------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------------------
+# Slew and hold misses that routing leaves are mended on the routed layout,
+# with only the changed nets routed again.  With none left the layout passes
+# unchanged.
+
+injector-eco: injector-route
+	$(call injector_stage,eco,$(INJECTOR_BUILD)/route.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) $(INJECTOR_REPORT) \
+	        $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common/extract.tcl \
+	        flow/injector/targets.tcl flow/injector/eco.tcl,\
+	    $(INJECTOR_BUILD)/eco.odb,\
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/eco.tcl)
+	@cat $(INJECTOR_BUILD)/eco/scenes.txt $(INJECTOR_BUILD)/eco/offsets.txt
+
+injector-finish: injector-eco
+	$(call injector_stage,finish,$(INJECTOR_BUILD)/eco.odb $(INJECTOR_VIEWS) flow/injector/finish.tcl,\
 	    $(INJECTOR_BUILD)/final.odb,\
 	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/finish.tcl)
 	$(call injector_stage,gds,$(INJECTOR_BUILD)/final.def $(INJECTOR_LEFS) $(INJECTOR_GDS) $(INJECTOR_LYT) flow/common/stream_gds.py,\
 	    $(INJECTOR_BUILD)/final.gds,\
 	    env STREAM_ABSTRACT_CELLS=fakeram7_256x256 \
 	    $(or $(PYTHON_EXE),$(PYTHON)) flow/common/stream_gds.py $(INJECTOR_BUILD)/final.def $(INJECTOR_BUILD)/final.gds \
-	    $(INJECTOR_LYT) $(INJECTOR_LEFS) -- $(INJECTOR_GDS))
+	    $(INJECTOR_LYT) $(INJECTOR_LEFS) -- $(INJECTOR_GDS),\
+	    stream_gds abstract=fakeram7_256x256 lefs=$(words $(INJECTOR_LEFS)) gds=$(words $(INJECTOR_GDS)))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -165,7 +184,7 @@ $(INJECTOR_BUILD)/model_func.sdc: constraints/injector_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
 INJECTOR_MODEL_INPUTS := $(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_LANE_VIEWS)/lane_TT.lib \
-                         $(INJECTOR_BUILD)/model_func.sdc flow/common/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+                         $(INJECTOR_BUILD)/model_func.sdc flow/common/extract.tcl flow/common/generated.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
                          flow/injector/model.tcl
 INJECTOR_MODEL_ENV    := env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) \
                          INJECTOR_MODEL_SDC=$(INJECTOR_BUILD)/model_func.sdc
@@ -178,7 +197,7 @@ injector-views: injector-finish $(INJECTOR_BUILD)/model_func.sdc
 	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=TT $(PNR) flow/injector/model.tcl)
 	$(call injector_stage,model_FF,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_FF.lib,\
 	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=FF $(PNR) flow/injector/model.tcl)
-	$(call injector_stage,handoff,$(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) flow/injector/handoff.tcl,\
+	$(call injector_stage,handoff,$(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) flow/common/generated.tcl flow/injector/handoff.tcl,\
 	    $(INJECTOR_HANDOFF)/injector.lef,\
 	    env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) $(PNR) flow/injector/handoff.tcl)
 	cp $(INJECTOR_BUILD)/final.gds $(INJECTOR_HANDOFF)/injector.gds

@@ -154,15 +154,11 @@ lane-finish: lane-route
 
 LANE_VIEWS := $(LANE_BUILD)/views
 
-$(LANE_BUILD)/model_func.sdc: constraints/lane_func.sdc
-	@mkdir -p $(LANE_BUILD)
-	sed '/^set_driving_cell/d' $< > $@
-
-LANE_VIEW_INPUTS := $(LANE_BUILD)/final.odb $(LANE_CORNERS) $(LANE_BUILD)/model_func.sdc flow/common/extract.tcl \
+LANE_VIEW_INPUTS := $(LANE_BUILD)/final.odb $(LANE_CORNERS) constraints/lane_model.sdc flow/common/extract.tcl flow/common/generated.tcl \
                     $(PLATFORM_DIR)/rcx_patterns.rules flow/lane/views.tcl
-LANE_VIEW_ENV    := env LANE_IN=$(LANE_BUILD)/final.odb LANE_VIEWS=$(LANE_VIEWS) LANE_MODEL_SDC=$(LANE_BUILD)/model_func.sdc
+LANE_VIEW_ENV    := env LANE_IN=$(LANE_BUILD)/final.odb LANE_VIEWS=$(LANE_VIEWS) LANE_MODEL_SDC=constraints/lane_model.sdc
 
-lane-views: lane-finish $(LANE_BUILD)/model_func.sdc
+lane-views: lane-finish
 	@mkdir -p $(LANE_VIEWS)
 	$(call lane_stage,views_SS,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/lane_SS.lib,\
 	    $(LANE_VIEW_ENV) SESSION_CORNERS=SS $(PNR) flow/lane/views.tcl)
@@ -170,7 +166,7 @@ lane-views: lane-finish $(LANE_BUILD)/model_func.sdc
 	    $(LANE_VIEW_ENV) SESSION_CORNERS=TT $(PNR) flow/lane/views.tcl)
 	$(call lane_stage,views_FF,$(LANE_VIEW_INPUTS),$(LANE_VIEWS)/lane_FF.lib,\
 	    $(LANE_VIEW_ENV) SESSION_CORNERS=FF $(PNR) flow/lane/views.tcl)
-	$(call lane_stage,handoff,$(LANE_BUILD)/final.odb $(LANE_CORNERS) $(LANE_MODES) flow/lane/handoff.tcl,$(LANE_VIEWS)/lane.lef,\
+	$(call lane_stage,handoff,$(LANE_BUILD)/final.odb $(LANE_CORNERS) $(LANE_MODES) flow/common/generated.tcl flow/lane/handoff.tcl,$(LANE_VIEWS)/lane.lef,\
 	    env LANE_IN=$(LANE_BUILD)/final.odb LANE_VIEWS=$(LANE_VIEWS) $(PNR) flow/lane/handoff.tcl)
 	cp $(LANE_BUILD)/final.gds $(LANE_VIEWS)/lane.gds
 	@grep -h "^views:" $(LANE_BUILD)/views_*.log

@@ -11,6 +11,7 @@ include tools/xcheck.mk
 
 .PHONY: signoff signoff-scripts signoff-scripts-negative \
         check-clocks check-clocks-negative offset-table offset-table-negative \
+        offset-table-update offset-table-committed-negative \
         check-cells check-cells-negative \
         flat-timing flat-timing-negative scan-shift scan-shift-negative \
         xcheck xcheck-negative placed-netlists
@@ -83,7 +84,8 @@ signoff-scripts:
 	exit $$status
 
 signoff-scripts-negative: check-cells-negative scan-shift-negative xcheck-negative \
-                          check-clocks-negative offset-table-negative flat-timing-negative
+                          check-clocks-negative offset-table-negative offset-table-committed-negative \
+                          flat-timing-negative
 
 # ------------------------------------------------------------------------------
 # Netlists of the placed databases
@@ -227,7 +229,8 @@ check-clocks:
 	exit $$status
 
 # One lane register's clock delayed by a chain of delay cells, and a
-# clock-path slew limit of 1 ps
+# clock-path slew limit of 1 ps; then one lane's tx_clk pin delayed in shift
+# mode
 check-clocks-negative:
 	@mkdir -p $(CLOCKS_BUILD)/negative
 	$(PYTHON) tests/cases/delay_pin.py $(LANE_FINAL_V) $(CLOCKS_BUILD)/negative/lane.v '^\\u_in\.' CLK 400
@@ -239,6 +242,13 @@ check-clocks-negative:
 	fi; \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew .*u_lane[0-7]/u_in\." && \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL clock_slew "
+	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(CLOCKS_BUILD)/negative/injector.v '^u_lane3$$' tx_clk 8
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(call flat_env,FF,shift,$(CLOCKS_BUILD)/negative/injector.v) $(STA) scripts/check_clocks.tcl \
+	    > $(CLOCKS_BUILD)/negative_shift.log 2>&1; then \
+	  echo "check-clocks-negative: the check passed a late tx_clk pin in shift mode"; exit 1; \
+	fi; \
+	expect_failure $(CLOCKS_BUILD)/negative_shift.log check-clocks-negative "^FAIL shift_lag_lane3 "
 
 # ------------------------------------------------------------------------------
 # Offset table of the scheduled groups
@@ -259,9 +269,39 @@ offsets() { \
 }
 endef
 
+# compare_table NEW COMMITTED: the committed table must equal the one just
+# written from the routed database
+define OFFSET_COMPARE
+compare_table() { \
+  if cmp -s $$1 $$2; then \
+    echo "PASS offset_table_committed $$2 equals the table regenerated from the routed database"; \
+  else \
+    echo "FAIL offset_table_committed $$2 differs from $$1 (make offset-table-update writes it)"; \
+    diff $$2 $$1 | head -n 20; return 1; \
+  fi; \
+}
+endef
+
 offset-table:
 	@mkdir -p $(OFFSET_BUILD)
-	@$(OFFSET_RUN); offsets $(OFFSET_BUILD) $(OFFSET_DOC)
+	@$(OFFSET_COMPARE); $(OFFSET_RUN); status=0; \
+	offsets $(OFFSET_BUILD) $(OFFSET_BUILD)/offsets.rst || status=1; \
+	compare_table $(OFFSET_BUILD)/offsets.rst $(OFFSET_DOC) || status=1; \
+	exit $$status
+
+offset-table-update:
+	@mkdir -p $(OFFSET_BUILD)
+	@$(OFFSET_RUN); offsets $(OFFSET_BUILD) $(OFFSET_BUILD)/offsets.rst; cp $(OFFSET_BUILD)/offsets.rst $(OFFSET_DOC)
+
+# A committed table with one figure changed
+offset-table-committed-negative:
+	@mkdir -p $(OFFSET_BUILD)/negative
+	sed '0,/ ps /s// ps (changed) /' $(OFFSET_DOC) > $(OFFSET_BUILD)/negative/committed.rst
+	@$(TARGETS_EXPECT_FAILURE); $(OFFSET_COMPARE); \
+	if compare_table $(OFFSET_DOC) $(OFFSET_BUILD)/negative/committed.rst > $(OFFSET_BUILD)/negative_committed.log 2>&1; then \
+	  echo "offset-table-committed-negative: the comparison passed a changed table"; exit 1; \
+	fi; \
+	expect_failure $(OFFSET_BUILD)/negative_committed.log offset-table-committed-negative "^FAIL offset_table_committed"
 
 # One memory's clock pin delayed by a chain of delay cells
 offset-table-negative:

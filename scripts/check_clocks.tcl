@@ -13,6 +13,8 @@ set core_lane_limit  600.0
 set tx_limit         350.0
 set tx_skew_limit     80.0
 set core_skew_limit  100.0
+set shift_lag_early   40.0
+set shift_lag_late   120.0
 set failed 0
 
 proc verdict {name pass figure} {
@@ -100,6 +102,35 @@ if {$mode eq "func"} {
         lassign [skew $pins] spread early late
         verdict tx_clk${lane}_skew [expr {$spread <= $tx_skew_limit}] \
             [format "%.1f ps (limit %.0f)" $spread $tx_skew_limit]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Lane clock pins in shift mode
+# ------------------------------------------------------------------------------
+# scan_clk reaches both clock pins of a lane, and the lane's shift
+# constraints allow its tx_clk pin to lag its core_clk pin only inside the
+# window below.  Each pin's arrival is taken at the lane cell that it feeds.
+
+# Arrival at the first leaf pin behind a lane's clock port
+proc lane_pin_arrival {lane port} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets u_lane$lane/$port]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != 1} {
+        error "check_clocks: u_lane$lane/$port feeds [llength $pins] cells, not one clock buffer"
+    }
+    arrival [lindex $pins 0]
+}
+
+if {$mode eq "shift"} {
+    foreach lane $lanes {
+        set lag [expr {[lane_pin_arrival $lane tx_clk] - [lane_pin_arrival $lane core_clk]}]
+        verdict shift_lag_lane$lane [expr {$lag >= $shift_lag_early && $lag <= $shift_lag_late}] \
+            [format "tx_clk pin %+.1f ps after core_clk pin (window %.0f to %.0f)" $lag $shift_lag_early $shift_lag_late]
     }
 }
 

@@ -69,6 +69,11 @@ proc clock_pins {clock {level ""}} {
     set memories [lmap pin [memory_clock_pins] { get_full_name $pin }]
     set found {}
     foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        # The search behind all_registers ignores case analysis, and would
+        # take in registers behind a clock gate that a held input closes
+        if {$clock ni [lmap carried [get_property $pin clocks] { get_name $carried }]} {
+            continue
+        }
         set name [get_full_name $pin]
         if {$name in $memories} {
             continue

@@ -127,3 +127,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Committed abstracts
+# ------------------------------------------------------------------------------
+# make abstracts copies these from the views that make injector-views writes.
+
+[[rebuilt]]
+committed = "views/injector/injector.lef"
+built     = "build/injector/views/injector.lef"
+
+[[rebuilt]]
+committed = "views/injector/injector_*.lib"
+built     = "build/injector/views/injector_*.lib"

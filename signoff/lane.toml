@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# In shift mode scan_clk reaches tx_clk later than core_clk, inside the window
+# that the specification gives, and the constraints name that copy
+# scan_clk_tx.  It is scan_clk and keeps its period and uncertainty.
+
+[[timing.clock]]
+name           = ["scan_clk_tx"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # The first entry that names a port binds, so the catch-all comes last.
@@ -95,3 +108,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Committed abstracts
+# ------------------------------------------------------------------------------
+# make abstracts copies these from the views that make lane-views writes.
+
+[[rebuilt]]
+committed = "views/lane/lane.lef"
+built     = "build/lane/views/lane.lef"
+
+[[rebuilt]]
+committed = "views/lane/lane_*.lib"
+built     = "build/lane/views/lane_*.lib"

@@ -38,6 +38,25 @@ proc buffers_behind {net} {
     list $buffers [lsort -unique $cells]
 }
 
+# Whether a net is driven from a port, through buffers only
+proc from_port {net port} {
+    while 1 {
+        if {[lsearch [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Clock mux beside its port
 # ------------------------------------------------------------------------------
@@ -87,6 +106,29 @@ foreach inst [$block getInsts] {
 }
 if {[llength $lane_pins] != 8 || [llength $memory_pins] != 16 || [llength $loop_pins] == 0} {
     error "cts: [llength $lane_pins] lanes, [llength $memory_pins] memories and [llength $loop_pins] loop registers"
+}
+
+# In shift mode each transmit mux takes scan_clk from its lane's core_clk
+# branch (below), so its scan inputs are taken off the scan_clk net here.
+set shift_inputs {}
+foreach lane $lane_insts {
+    regexp {(\d+)$} [$lane getName] -> index
+    lassign [buffers_behind [[$block findBTerm tx_clk$index] getNet]] chain loads
+    if {[llength $loads] != 1} {
+        error "cts: tx_clk$index reaches [llength $loads] cells behind its buffers, not one clock mux"
+    }
+    set mux [lindex $loads 0]
+    set terms {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet] scan_clk]} {
+            lappend terms [[$iterm getMTerm] getName]
+            $iterm disconnect
+        }
+    }
+    if {![llength $terms]} {
+        error "cts: the clock mux of tx_clk$index takes no scan_clk"
+    }
+    dict set shift_inputs $index [list [$mux getName] $terms]
 }
 
 # ------------------------------------------------------------------------------
@@ -239,6 +281,49 @@ foreach scene {SS FF} {
 }
 
 # ------------------------------------------------------------------------------
+# Transmit clocks in shift mode
+# ------------------------------------------------------------------------------
+# A lane's two clock pins must receive scan_clk within the window that the
+# specification gives and the lane's shift constraints allow.  Each
+# transmit mux takes its scan inputs from the net that drives its lane's
+# core_clk pin, through an AND with test_mode placed beside that pin, so
+# the two paths share all but their last cells and track over corners.  The
+# AND keeps core_clk off the mux in the functional mode, where the mux's
+# scan inputs would pass it whenever tx_clk is high.
+
+set test_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set test_net [[[$iterm getInst] findITerm Y] getNet]
+        break
+    }
+}
+
+set gate_master [[ord::get_db] findMaster AND2x6_ASAP7_75t_SL]
+foreach lane $lane_insts {
+    regexp {(\d+)$} [$lane getName] -> index
+    lassign [dict get $shift_inputs $index] mux_name terms
+    set mux      [$block findInst $mux_name]
+    set core_pin [$lane findITerm core_clk]
+
+    set gate [odb::dbInst_create $block $gate_master tx_shift_gate$index]
+    set net  [odb::dbNet_create $block tx_shift_clock$index]
+    $net setSigType CLOCK
+    [$gate findITerm A] connect [$core_pin getNet]
+    [$gate findITerm B] connect $test_net
+    [$gate findITerm Y] connect $net
+    foreach term $terms {
+        [$mux findITerm $term] connect $net
+    }
+
+    set pin_box [$core_pin getBBox]
+    $gate setLocation [$pin_box xMin] [expr {[[$lane getBBox] yMax] + 540}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # APB tree against the core tree
 # ------------------------------------------------------------------------------
 # In shift mode scan_clk runs down both trees, and every port register must
@@ -276,15 +361,13 @@ for {set step 0} {$step < 16} {incr step} {
 # ------------------------------------------------------------------------------
 # Scan clock
 # ------------------------------------------------------------------------------
-# scan_clk reaches the ten clock muxes, two on the west edge and eight along
-# the south edge, on one net from the east edge.  In shift mode a tree on
-# that net alone delivers it so that the registers behind all muxes,
-# lanes included, are clocked together.
+# scan_clk reaches the core_clk and pclk muxes on the west edge on one net
+# from the east edge, and a tree on that net alone carries it there.
 
 # The functional trees are held as they are, or the builder resizes them
 # for the scan clock.
 
-set functional_tree [get_cells {clkbuf_* lane_clock* memory_clock* loop_clock* apb_clock_delay* *u_icg*}]
+set functional_tree [get_cells {clkbuf_* lane_clock* memory_clock* loop_clock* apb_clock_delay* tx_shift_gate* *u_icg*}]
 set_dont_touch $functional_tree
 
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -296,74 +379,22 @@ set_mode func
 unset_dont_touch $functional_tree
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------------------
-# Lanes in shift mode
-# ------------------------------------------------------------------------------
-# The scan clock reaches the muxes together, but behind its mux each lane's
-# transmit registers come 200 ps after their pin, and the top's registers
-# 400 ps after theirs.  In shift mode the PHY outputs and the status words are
-# then launched far ahead of the mean, which took 4,800 hold buffers.  Buffers
-# on the scan clock ahead of each transmit mux bring the lane's registers to
-# the top's mean at FF, where hold binds.
-
-set_mode shift
-
-# Whether a net is driven from a port, through buffers only
-proc from_port {net port} {
-    while 1 {
-        if {[lsearch [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
-            return 1
+# Each lane's tx_clk pin after its core_clk pin in shift mode
+proc shift_windows {} {
+    global lane_insts
+    set_mode shift
+    foreach scene {SS_shift FF_shift} {
+        set lags {}
+        foreach lane $lane_insts {
+            set core [clock_arrival [get_pins [$lane getName]/core_clk] $scene scan_clk]
+            set tx   [clock_arrival [get_pins [$lane getName]/tx_clk]   $scene scan_clk]
+            lappend lags [format %.1f [expr {$tx - $core}]]
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
+        puts "cts: $scene tx_clk pin after core_clk pin, lanes 0 to 7: $lags ps"
     }
+    set_mode func
 }
-
-proc shift_mean {scene} {
-    set times {}
-    foreach pin [all_registers -clock scan_clk -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] in {lane fakeram7_256x256}} {
-            continue
-        }
-        set time [clock_arrival $pin $scene scan_clk]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    mean $times
-}
-
-set top_shift [shift_mean FF_shift]
-set inside    [lane_insertion FF tx_clk]
-foreach lane $lane_insts {
-    regexp {(\d+)$} [$lane getName] -> index
-    set mux [dict get $mux_of tx_clk$index]
-    for {set step 0} {$step < 16} {incr step} {
-        set arrival [expr {[clock_arrival [get_pins [$lane getName]/tx_clk] FF_shift scan_clk] + $inside}]
-        if {$arrival > $top_shift - 10.0} {
-            break
-        }
-        # The mux takes scan_clk on two pins, which may hang on two nets
-        foreach iterm [$mux getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet] scan_clk]} {
-                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$mux getName]/[[$iterm getMTerm] getName]] \
-                    -buffer_name shift_delay_$index -net_name shift_delay_$index
-            }
-        }
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts [format "cts: FF_shift lane %d transmit registers %.1f ps, top registers %.1f ps" $index $arrival $top_shift]
-}
-set_mode func
+shift_windows
 
 # The tree is final: with no skew limit left, timing repair keeps it, and
 # with it the offsets.
@@ -399,10 +430,16 @@ repair_design_with_case_ports
 # at sign-off against a limit of 320.  Its nets are repaired once more with
 # test_mode free in the functional mode, and the constraints are read again
 # afterwards.
+#
+# The placement's estimates also price long nets far below their routed
+# slew: a flop's output that feeds its own logic and, 87 um away, the next
+# flop of a pclk scan chain read at most 235 ps here and 373 ps routed,
+# against a limit of 320.  This pass therefore also buffers every net
+# longer than 100 um.
 set_mode func
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 read_modes {func constraints/injector_func.sdc shift constraints/injector_shift.sdc}
 estimate_parasitics -placement
 
@@ -430,3 +467,4 @@ foreach scene {SS FF} {
     puts [format "cts: %s registers %.1f ps, lane registers %+.1f ps, pclk registers %.1f ps" $scene $top \
         [expr {$lane - $top}] [pclk_mean $scene]]
 }
+shift_windows

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/views.tcl
 
-read_db $::env(INJECTOR_BUILD)/route.odb
+read_db $::env(INJECTOR_BUILD)/eco.odb
 
 set reports $::env(INJECTOR_BUILD)/finish
 file mkdir $reports

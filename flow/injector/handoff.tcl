@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/corner_views.tcl
+source flow/common/generated.tcl
 
 set views $::env(INJECTOR_VIEWS)
 file mkdir $views
@@ -15,6 +16,7 @@ source $platform/setRC.tcl
 # ------------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $views/injector.lef
+mark_generated $views/injector.lef "make injector-views (flow/injector/handoff.tcl)"
 
 # ------------------------------------------------------------------------------
 # Netlist

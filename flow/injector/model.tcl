@@ -7,6 +7,7 @@
 set functional_only 1
 source [file dirname [info script]]/corner_views.tcl
 source flow/common/extract.tcl
+source flow/common/generated.tcl
 
 set corner [lindex $corners 0]
 set views  $::env(INJECTOR_VIEWS)
@@ -23,4 +24,5 @@ read_sdc $::env(INJECTOR_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name injector_$corner -cell_name injector $views/injector_$corner.lib
+mark_generated $views/injector_$corner.lib "make injector-views (flow/injector/model.tcl)"
 report_clock_latency -digits 1

@@ -105,9 +105,44 @@ foreach sram [$block getInsts] {
 # ------------------------------------------------------------------------------
 # At a density of 0.60 the gather's first OR stages piled up at the mouth of
 # one pin channel, at 60% of its area against about 40% in the others, and
-# detailed routing left 163 violations there.  At 0.55 the top routed clean.
+# detailed routing left 163 violations there.  At 0.55 the top routed clean,
+# but a later netlist crowded the horizontal tracks at the SRAM corners of
+# one mouth again (145% of capacity, 200 violations left after 15 passes).
+# A density of 0.50 spread the mouths but took the register tree's insertion
+# 20 ps up, over its limit.  Instead, each crossing of a pin channel with the
+# row channel takes cells to a quarter of its area only, so the gather keeps
+# to the rest of the channel and the corners keep their tracks for wires.
+
+set crossing_margin [ord::microns_to_dbu 4.0]
+set crossings  {}
+set sram_boxes {}
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeram7_256x256"} {
+        continue
+    }
+    lappend sram_boxes [$sram getBBox]
+}
+set edges_y [lsort -integer -unique [concat [lmap box $sram_boxes { $box yMin }] [lmap box $sram_boxes { $box yMax }]]]
+set channel_y0 [lindex $edges_y 1]
+set channel_y1 [lindex $edges_y 2]
+set edges_x [lsort -integer -unique [concat [lmap box $sram_boxes { $box xMin }] [lmap box $sram_boxes { $box xMax }]]]
+foreach {left right} [lrange $edges_x 1 end-1] {
+    # Pin channels are 12 um wide, the gaps between bank pairs 8 um
+    if {abs($right - $left - [ord::microns_to_dbu 12.0]) > [ord::microns_to_dbu 0.1]} {
+        continue
+    }
+    set blockage [odb::dbBlockage_create $block [expr {$left - $crossing_margin}] $channel_y0 \
+        [expr {$right + $crossing_margin}] $channel_y1]
+    $blockage setMaxDensity 25.0
+    lappend crossings $blockage
+}
 
 global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
+
+# The taps and edge cells under the crossings fail the placement check
+foreach blockage $crossings {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains

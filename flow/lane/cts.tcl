@@ -22,10 +22,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # threshold buffers the lane took 209 ps from its pin, with fast ones 134 ps,
 # and with the strongest buffer at the root 120 ps.  The skew limit keeps
 # the port registers well inside the 44.6 ps of the core_clk mean that
-# sign-off allows them.  The two trees end within about 10 ps of each other,
-# so in shift mode, where both carry scan_clk, the mean arrival that the port
-# delays count from lies inside the registers' spread and not in a gap
-# between the trees.
+# sign-off allows them.  In shift mode the two ports carry scan_clk and its
+# later copy scan_clk_tx, and each port's delays count from the mean arrival
+# of its own clock.
 
 set clock_root    BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
@@ -67,6 +66,18 @@ set setup_margin 20
 set hold_margin  10
 
 repair_design
+
+# scan_en and test_mode are held in both modes, so the timer gives their
+# nets no slew and repair leaves them.  The scan_en tree read 306 ps at
+# sign-off against a limit of 320.  They are repaired once more with both
+# ports free, and the constraints are read again afterwards.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_modes {func constraints/lane_func.sdc shift constraints/lane_shift.sdc}
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 

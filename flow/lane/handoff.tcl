@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/corners.tcl
+source flow/common/generated.tcl
 
 set views $::env(LANE_VIEWS)
 
@@ -16,6 +17,7 @@ source $platform/setRC.tcl
 # top reaches the pins from their edge or from M6 and never routes across.
 
 write_abstract_lef -bloat_occupied_layers $views/lane.lef
+mark_generated $views/lane.lef "make lane-views (flow/lane/handoff.tcl)"
 
 # ------------------------------------------------------------------------------
 # Netlist

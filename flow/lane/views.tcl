@@ -6,6 +6,7 @@
 
 source flow/common/corners.tcl
 source flow/common/extract.tcl
+source flow/common/generated.tcl
 
 set corner [lindex $corners 0]
 set views  $::env(LANE_VIEWS)
@@ -38,15 +39,15 @@ if {[is_routed]} {
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
-# The constraints are the functional ones without the driving cell of the
-# inputs, whose delay the model would count into every arc, the clock ports
-# too.  The top's own drivers take its place there.
+# The model's constraints leave scan_en free, so the arcs of both modes are
+# written, and set no driving cell on the inputs.
 
 set ::clock_tree_built 1
 read_sdc $::env(LANE_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name lane_$corner -cell_name lane $views/lane_$corner.lib
+mark_generated $views/lane_$corner.lib "make lane-views (flow/lane/views.tcl)"
 
 report_clock_latency -digits 1
 
