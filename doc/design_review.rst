@@ -10,7 +10,11 @@ to R9 came from the first review.  The corrected architecture was then
 reviewed again, and findings C1 to C4 come from that second review.  Finding
 M1 came from the Murphi models of the slot scheduler.  The architecture was
 fixed as stated in each row, and the fixes are part of *sunlight-inj
-Specification* and *sunlight-inj Interface*.
+Specification* and *sunlight-inj Interface*.  Finding L1 came from the first
+routed top.  The clock changes that followed it (the offsets, the branches
+of the core_clk tree and the shift clock of the transmit muxes) were reviewed
+once more from the statement of work and the specification alone, and
+findings K1 to K3 come from that review.
 
 1. Findings
 ===========
@@ -154,6 +158,34 @@ as stated in the row.
 |     |          | latest register at 486 ps.                   | the loop registers and the lanes get   |                       |
 |     |          |                                              | branches of their own from the clock   |                       |
 |     |          |                                              | mux.                                   |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| K1  | moderate | The specification's hold figures at the      | The figures are corrected in           | Sign-off hold at FF   |
+|     |          | SRAM inputs leave out the SRAM's doubled     | *sunlight-inj Specification*, section  | and SS in both modes  |
+|     |          | derate: with 55 ps of hold and 8 ps of       | 6. The offsets are kept, and hold at   | at the top, the flat  |
+|     |          | uncertainty the fastest write data input     | the SRAM inputs is closed by repair,   | timing check and the  |
+|     |          | misses by 5.4 ps at an offset of 0 ps, not   | which sign-off and the flat check      | hold-buffer check of  |
+|     |          | 0.35 ps. With 5% OCV on the split branches   | time at every corner. A group is       | make signoff          |
+|     |          | and the 20 ps tolerance, a member at FF may  | called early by its plan only.         |                       |
+|     |          | end 2 ps after the registers, and the offset |                                        |                       |
+|     |          | gives little hold relief.                    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| K2  | moderate | Leaving shift mode is not defined. With      | *sunlight-inj Specification*, section  | Specification rule    |
+|     |          | core_rst_n held low, a chip-enable register  | 11, gives the entry and exit sequence: | only. No testbench    |
+|     |          | left at 1 by the last shift clears only at   | clocks stopped low while test_mode     | run enters or leaves  |
+|     |          | the next core_clk edge, where the SRAM,      | changes, resets asserted, scan_en      | shift mode.           |
+|     |          | clocked early, writes one scan word. A       | changing only in shift mode, the       |                       |
+|     |          | test_mode change while a clock is high cuts  | functional clocks run for RESET_MIN    |                       |
+|     |          | a pulse, since the muxes have no glitch      | before release, and the playback       |                       |
+|     |          | protection.                                  | window reloaded after shift mode.      |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| K3  | minor    | The plan puts the ordinary registers at      | The lane branch's reach and the        | The clock check and   |
+|     |          | about 300 ps and the lanes' registers at     | register aim that follows from it are  | offset table of make  |
+|     |          | most 70 ps later, which needs the lane       | stated in *sunlight-inj                | signoff (insertion,   |
+|     |          | branch to reach lane 7, 466 um from the      | Specification*, section 2, with the    | skew and the lanes'   |
+|     |          | port, within about 250 ps at SS, faster than | measured figures. The lanes' registers | lead at SS and FF)    |
+|     |          | the 270 ps taken by the nearer SRAM branch.  | may end up to 80 ps after the ordinary |                       |
+|     |          | No budget for that branch is given.          | registers, inside the 100 ps skew      |                       |
+|     |          |                                              | limit.                                 |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 

@@ -23,8 +23,10 @@ The design has two levels.  The top level ``injector`` holds the memory, the
 load port, the slot scheduler, the APB slave, the clock muxes and the reset
 synchronizers.  The partition ``lane`` is hardened once and placed eight
 times as u_lane0 to u_lane7, west to east.  The design is built in ASAP7 for
-1.122 GHz at SS (0.63 V, 100 C) and is planned at about 191,000 placed cells
-and 16 SRAM macros.  What is seen at the ports and registers is specified in
+1.122 GHz at SS (0.63 V, 100 C) with 16 SRAM macros.  The statement of work
+estimates about 191,000 placed cells.  The corrected plan, from the lane's
+measured size, is about 140,000: eight lanes of about 11,700 and a top of
+about 47,000 with its buffers and taps.  What is seen at the ports and registers is specified in
 *sunlight-inj Interface*.
 
 2. Clocks and Modes
@@ -51,9 +53,20 @@ constraint names are the same.
 There are two modes.  In func, test_mode and scan_en are held at 0.  In shift,
 both are held at 1 and a clock mux at the root of every clock selects
 scan_clk.  The muxes are placed at the top next to their ports, one each for
-core_clk, pclk and tx_clk0 to tx_clk7, so a lane receives scan_clk on both of
-its clock ports in shift mode and its shift constraints create scan_clk on
-both.
+core_clk, pclk and tx_clk0 to tx_clk7.  The core_clk and pclk muxes take
+scan_clk from its port.  Each transmit mux takes its shift clock from the net
+that drives its lane's core_clk pin, through an AND gate with test_mode
+placed beside that pin, so the two clock pins of a lane receive scan_clk over
+paths that share all but their last cells and track over corners.  The AND
+gate keeps core_clk off the transmit mux in func.
+
+In shift mode the tx_clk pin of every lane receives scan_clk 40 to 120 ps after
+its core_clk pin, at SS and at FF.  This window is the budget between the two
+pins.  The lane's shift constraints create scan_clk on the core_clk port and
+its later copy, scan_clk_tx, on the tx_clk port, with a source latency of
+80 ps and 40 ps more uncertainty on the paths between the two each way, so
+the lane's own timing repair covers the whole window.  The delivered lag of
+every lane is measured at SS and FF (section 12).
 
 The core_clk tree runs from its west-edge port through its mux to the SRAM
 array, the loop registers, the other top registers and the core_clk port of
@@ -62,8 +75,11 @@ SRAMs, at the middle of the top's registers.  The top's ordinary registers
 have a tree of their own, and the SRAM clock pins, the loop registers and the
 lanes each have a branch of their own from the mux output.  The lanes'
 registers come last, since their branch is the longest and each lane adds
-about 120 ps at SS inside, so the ordinary registers are delayed to end at
-most 70 ps before them.  The SRAM clock pins and the loop registers are
+about 120 ps at SS inside.  The lane branch reaches lane 7's core_clk pin,
+about 466 um from the port, and is budgeted at 270 ps at SS, so the lanes'
+registers end near 390 ps.  The ordinary registers are delayed to end about
+70 ps before them, near 300 ps, and the lanes' registers may end up to 80 ps
+after them, inside the 100 ps skew limit.  The SRAM clock pins and the loop registers are
 clocked early by scheduled offsets (section 6).  Each tx_clkN enters at the south edge under
 lane N and drives only that lane.  The insertion delay targets are 350 ps for
 core_clk at the top's registers, 600 ps at the lanes' core_clk registers and
@@ -361,10 +377,15 @@ insertion limit of 350 ps at the top's registers: the clock enters on the
 west edge, and the SRAM branch ends about 270 ps after the port at SS, so an
 offset of -100 ps puts the registers near 370 ps; with the offsets asked of
 one tree the registers ended at 486 ps.  At placement, with ideal clocks, the
-write data reach the SRAM inputs at least 57.6 ps after the clock at FF, so at
-an offset of 0 ps a single input misses hold, by 0.35 ps, and at -18 ps every
-input has about 18 ps to spare.  The offsets are therefore fixed at the values
-below, which the tree builds with the registers at about 300 ps.
+write data reach the SRAM inputs at least 57.6 ps after the clock at FF.
+Against the 63 ps of derated hold and uncertainty the fastest input misses by
+5.4 ps at an offset of 0 ps, and has 12.6 ps to spare at -18 ps.  With 5% OCV
+on the separate branches and the 20 ps tolerance, the offset gives little hold
+relief, and hold at the SRAM inputs is closed by timing repair, which sign-off
+times at every corner.  A group is early by its plan only, since the
+tolerance lets a member at FF end up to 2 ps after the registers.  The
+offsets are fixed at the values below, which the tree builds with the
+registers at about 300 ps.
 
 The planned offsets are listed below, relative to the mean core_clk arrival at
 the top's other registers.  They are built in the clock tree, with a shorter
@@ -759,6 +780,15 @@ of its own, so the injector has 36.  Chains 0 to 3 are the top's, and lane N
 holds chains 4+4N to 4+4N+3.  SRAM chip enables are held off in shift mode.
 scan_out is tied to 0 in the RTL and connected by stitching.
 
+Shift mode is entered and left with every reset asserted and every clock
+input stopped low while test_mode changes, because the clock muxes have no
+glitch protection.  scan_en changes only while test_mode is 1.  After
+test_mode falls, the functional clocks run for at least RESET_MIN before the
+resets are released.  The playback window is not kept across shift mode: a
+chip-enable register left at 1 by the last shift clears only at the first
+core_clk edge after exit, at which the SRAM, clocked early, writes one word.
+The window must therefore be loaded again after shift mode.
+
 12. Targets and How They Are Measured
 =====================================
 
@@ -776,6 +806,8 @@ tx_clk insertion delay                     350 ps           each tx_clkN port to
 tx_clk skew                                80 ps            lane N's registers, SS and FF                to be measured
 core_clk skew                              100 ps           every core_clk register of both levels       to be measured
                                                             outside the scheduled groups, flat, SS, FF
+shift lag, tx_clk pin after core_clk pin   40 to 120 ps     each lane's two clock pins in shift mode,    to be measured
+                                                            flat, SS and FF
 scheduled offsets                          20 ps of plan,   each member against its group's plan,        to be measured
                                            +/-150 ps        SS and FF
 SLVT share                                 35% of cells     each level and the whole design              to be measured
