@@ -1,0 +1,474 @@
+========================
+sunlight-inj Integration
+========================
+
+1. Design
+=========
+
+The top level ``injector`` is a hard block that replays a recorded window of
+256 bunch crossings into eight transmit links (*sunlight-inj Specification*,
+section 1).  It holds 16 SRAM macros (fakeram7_256x256), the load port, the
+slot scheduler, the APB slave, the clock muxes, the reset synchronizers and
+eight instances of the hardened partition ``lane``, u_lane0 to u_lane7 from
+west to east.  It is built in ASAP7 for a core_clk period of 891.1 ps at SS
+(0.63 V, 100 C).  The chip connects to its signal pins, to its VDD and VSS
+straps on M7, and to the views of section 9.  What is seen at the ports is
+specified in *sunlight-inj Interface*.
+
+The measured figures in this document come from the layout of commit 102ad41
+and its sign-off runs, injector-signoff-4 for the top and lane-signoff-2 for
+the lane, unless a table names another source.  In those runs the top holds
+46,845 placed cells of its own (6,134.2 um2), each lane 11,698 (2,266.4 um2),
+and the top draws 158.3 mW at SS on the workload run.  Both levels pass the
+sign-off command, but the project's flat timing across both levels misses
+hold in shift mode (section 3.3), so the design is not signed off yet.
+
+2. Outline and Pins
+===================
+
+2.1 Outline
+-----------
+
+The outline and the large blocks inside it are listed below, measured in run
+injector-signoff-4 and in the layout of commit 102ad41.
+
+===================  ============================================================
+Item                 Value
+===================  ============================================================
+die                  393.444 x 328.86 um (129,388 um2)
+core                 389.124 x 324.54 um, 2.16 um inside the die edges
+lane                 39.042 x 101.52 um, upright (R0), eight in a row on the south edge
+SRAM array           two rows of eight macros, x = 27.7 to 365.7 um and
+                     y = 128.7 to 316.7 um, with a 20 um channel between the rows
+metal                signals and supply on M1 to M7, nothing on M8 or above
+===================  ============================================================
+
+2.2 Pins by Edge
+----------------
+
+The 1,088 signal pins are listed below by edge.  They are on M5 at the north
+and south edges and on M4 at the west and east edges, each a 24 nm wide
+rectangle reaching in from the die edge, 0.5 um long for core_clk and the
+south pins and 84 nm long for the others (layout of commit 102ad41).  The
+edges are those planned in *sunlight-inj Specification*, section 3.
+
+=====  =====  =========================================================  ====  ======================
+Edge   Layer  Ports                                                      Pins  Position (um)
+=====  =====  =========================================================  ====  ======================
+north  M5     ld_valid, ld_addr[11:0], ld_data[255:0], ld_ready          270   x = 150.6 to 206.3
+south  M5     phy0_data[79:0] to phy7_data[79:0], tx_clk0 to tx_clk7,    656   below each lane
+              tx_rst0_n to tx_rst7_n                                           (section 2.3)
+west   M4     core_clk, core_rst_n, pclk, presetn, ttc_orbit,            87    y = 103.7 to 326.7
+              ttc_bx_reset, apb_psel, apb_penable, apb_pwrite,
+              apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0],
+              apb_pready, apb_pslverr
+east   M4     scan_clk, scan_en, test_mode, scan_in[35:0],               75    y = 103.7 to 326.7
+              scan_out[35:0]
+=====  =====  =========================================================  ====  ======================
+
+core_clk enters the west edge at y = 222.68 um, level with the channel
+between the SRAM rows, and pclk at y = 104.12 um.  scan_clk enters the east
+edge at y = 109.88 um.
+
+2.3 Lanes and Their PHY Pins
+----------------------------
+
+Each lane's PHY word, transmit clock and transmit reset pins lie straight
+below it on the south edge, as listed below (layout of commit 102ad41).  The
+lane pitch is 49.056 um, so the channels between lanes are 10.014 um wide.
+
+=======  ==================  =======================  ==========  ============
+Lane     Lane span, x (um)   phyN_data[79:0], x (um)  tx_clkN, x  tx_rstN_n, x
+=======  ==================  =======================  ==========  ============
+u_lane0  5.520 to 44.562     10.620 to 41.436         25.692      41.532
+u_lane1  54.576 to 93.618    59.676 to 90.492         74.748      90.588
+u_lane2  103.632 to 142.674  108.732 to 139.548       123.804     139.644
+u_lane3  152.688 to 191.730  157.788 to 188.604       172.860     188.700
+u_lane4  201.744 to 240.786  206.844 to 237.660       221.916     237.756
+u_lane5  250.800 to 289.842  255.900 to 286.716       270.972     286.812
+u_lane6  299.856 to 338.898  304.956 to 335.772       320.028     335.868
+u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
+=======  ==================  =======================  ==========  ============
+
+3. Clocks and Modes
+===================
+
+3.1 Clocks
+----------
+
+The four clock families are listed below with the planned periods and
+uncertainties of *sunlight-inj Specification*, section 2, and the measured
+mean clock arrival at the registers that each one clocks.  The arrivals at
+the top's registers come from run injector-signoff-4, and those at the
+lanes' registers from the project's own clock check, flat over both levels,
+on the layout of commit 102ad41.
+
+==========  ============  ========  ==========  ==========================  =========================
+Clock       Port          Period    Setup unc.  Registers                   Arrival, SS and FF (ps)
+==========  ============  ========  ==========  ==========================  =========================
+core_clk    west edge     891.1 ps  26.7 ps     top registers               301.0 and 200.3
+                                                lane registers (latest)     380.3 and 265.8
+tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only                 172.2 to 175.0 and
+            under lane N                                                    109.9 to 111.2
+pclk        west edge     10 ns     300 ps      APB slave and registers     314.0 and 211.1
+scan_clk    east edge     10 ns     300 ps      top registers, shift only   466.8 and 324.6
+==========  ============  ========  ==========  ==========================  =========================
+
+Hold uncertainty is 8 ps for all clocks.  In shift mode scan_clk clocks the
+registers of both levels.  The functional clocks are
+asynchronous to each other, and scan_clk runs only in shift mode.  The
+constraints declare no clock groups.  Each crossing between core_clk and
+pclk and between pclk and a lane is bounded by a maximum delay with its hold
+check removed (section 6), and the crossings between core_clk and tx_clkN lie
+inside the lanes.
+
+3.2 Modes
+---------
+
+The two modes are set by two static inputs, as listed below.  The
+functional ports are not defined in shift mode (*sunlight-inj Interface*,
+section 2).
+
+=====  =========  =======  ============================  ==========================  ==================
+Mode   test_mode  scan_en  Clock at the registers        Reset synchronizers         SRAM chip enables
+=====  =========  =======  ============================  ==========================  ==================
+func   0          0        core_clk, tx_clkN and pclk    release through two stages  functional
+shift  1          1        scan_clk                      held released               held off
+=====  =========  =======  ============================  ==========================  ==================
+
+3.3 Clock Muxes
+---------------
+
+A clock mux at the root of each functional clock selects scan_clk while
+test_mode is 1.  There are ten, one each for core_clk, pclk and tx_clk0 to
+tx_clk7, and each is placed next to its port.  The core_clk and pclk muxes
+take scan_clk from its port.  Each transmit mux takes its shift clock from
+the net that drives its lane's core_clk pin, through an AND gate with
+test_mode placed beside that pin, and the gate keeps core_clk off the mux in
+func.  The two clock pins of a lane therefore receive scan_clk over paths
+that share all but their last cells, and the tx_clk pin must lag the
+core_clk pin within the budget of *sunlight-inj Specification*, section 2.
+
+In the layout of commit 102ad41 the core_clk mux lies 2.3 um from its port,
+the pclk mux 25.8 um in from the west edge at the height of its port, and
+each transmit mux in the channel beside its lane, 20.0 to 23.3 um from its
+port.
+
+That layout was built before the transmit muxes took their shift clock from
+the lanes' core_clk branch.  In it each transmit mux took scan_clk straight
+from the scan_clk tree, and a lane's core_clk pin received scan_clk about
+150 ps after its tx_clk pin at SS (*Top level, second route*).  The
+project's flat timing of both levels then misses hold in shift mode by
+27.7 ps at SS (28 endpoints) and by 61.5 ps at FF (43 endpoints), on the
+crossings from transmit to core registers inside the lanes.  The lag of the
+present arrangement has not yet been measured on a layout.
+
+4. Resets
+=========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through two synchronizer stages (RESET_RELEASE) in that clock.
+The reset ports are listed below with what each clears, as given in
+*sunlight-inj Specification*, section 8.
+
+==========  ========  =====================================  =================================================
+Port        Domain    Synchronized                           Clears
+==========  ========  =====================================  =================================================
+core_rst_n  core_clk  at the top, which passes the           scheduler, slips, load port, read and write buses,
+                      synchronized reset to each lane        core configuration copy, core side of all lanes
+tx_rstN_n   tx_clkN   inside lane N                          lane N's transmit side, configuration copy and
+                                                             cfg_loaded
+presetn     pclk      at the top                             APB registers and status copies, and marks all
+                                                             domain for a new configuration
+==========  ========  =====================================  =================================================
+
+Every reset must be held low for at least RESET_MIN, 100 ns, which is 10
+pclk, 40 tx_clk and about 112 core_clk cycles, and all clocks must keep
+running during a reset.  Because the longest thing a reset must clear is a
+held-word request left up from power-up, each reset must be applied at
+power-up with its clock running.  The specification sets no order between
+the resets, which may be applied alone, together or overlapping, and each
+domain then follows its own row of *sunlight-inj Interface*, section 4.
+
+After a core reset ld_ready stays 0 until the core configuration is loaded
+with load_en set, and the crossing phase is undefined until the first
+ttc_bx_reset.  During presetn apb_pready is 0.  In shift mode test_mode
+holds the synchronizers released.
+
+5. Port Budgets
+===============
+
+5.1 Functional Mode
+-------------------
+
+The port budgets of the top's functional constraints are listed below, as
+the time that the chip takes outside the pin.  Except for the PHY ports,
+each counts from the mean clock arrival at the top's registers of its clock
+(section 3.1).  The PHY captures with the serializer's own clock, so the PHY
+budget counts from the edge at the tx_clkN pin and the lane's insertion
+delay is spent out of the block's share.  The minimum delays are 0 ps.
+
+===============  ========================================  ==========  =========  ==========  ===============
+Interface        Ports                                     Clock       Input max  Output max  Share of period
+===============  ========================================  ==========  =========  ==========  ===============
+load port        ld_valid, ld_addr, ld_data (in),          core_clk    445 ps     445 ps      49.9%
+                 ld_ready (out)
+timing inputs    ttc_orbit, ttc_bx_reset                   core_clk    490 ps     .           55.0%
+APB              apb_psel, apb_penable, apb_pwrite,        pclk        4000 ps    4000 ps     40%
+                 apb_paddr, apb_pwdata (in), apb_prdata,
+                 apb_pready, apb_pslverr (out)
+PHY              phy0_data to phy7_data                    tx_clkN     .          870 ps      34.9%
+scan             scan_in[n], scan_out[n]                   chain's     445 ps     445 ps      paths cut
+                                                           domain
+===============  ========================================  ==========  =========  ==========  ===============
+
+All inputs are driven by a BUFx4_ASAP7_75t_R and all outputs load 5 fF in
+both modes.  test_mode, scan_en and scan_clk are held at 0.  The reset ports
+have no port budget and are bounded by a maximum delay alone (section 6).
+
+In run injector-signoff-4 the port registers' clocks lie within 13.3 ps of
+the mean at SS for core_clk (16.3 ps at FF) and within 5.2 ps for pclk, and
+the block's worst setup path is a port path, ld_data[198] to its beat
+register, at +59.5 ps at SS.  The flat timing of both levels gives +13.7 ps
+on the same path, because there the mean core_clk arrival counts the lanes'
+registers as well (339.9 ps at SS against 301.0 ps).
+
+5.2 Shift Mode
+--------------
+
+In shift mode the data inputs (scan_in, ld_valid, ld_addr, ld_data,
+ttc_orbit, ttc_bx_reset and the APB inputs) have an input delay of at most
+3000 ps and all outputs an output delay of at most 3000 ps, 30% of the
+10 ns period, against the mean scan_clk arrival.  The minimum delays are
+0 ps.  test_mode and scan_en are held at 1 and the functional clock ports at
+0.  In run injector-signoff-4 the port registers' clocks lie within 23.9 ps
+of the mean scan_clk arrival at SS.
+
+6. Timing Exceptions
+====================
+
+The exceptions of the top's constraints are listed below, each with the
+reason written beside it in the constraints.  Each maximum delay ignores
+clock latency and comes with a false path for hold on the same paths.  In
+run injector-signoff-4 the sign-off command found a written reason at each
+exception, and each exception matches paths.
+
+======  ====================================  ==============  =============================================
+Mode    Paths                                 Exception       Reason as written
+======  ====================================  ==============  =============================================
+func    from core_rst_n, presetn and          max one period  Each reset asserts asynchronously and is
+        tx_rst0_n to tx_rst7_n                of the reset's  released through a synchronizer in its own
+                                              domain          domain, so its pin is bounded by that
+                                                              domain's period alone.
+func    pclk to core_clk, core_clk to pclk    max 891.1 ps    Configuration words go from pclk to core_clk
+                                                              as held words behind a synchronized request,
+                                                              and status comes back the same way, so each
+                                                              path only needs to settle within the faster
+                                                              period.
+func    to the lanes' cfg_req, cfg_delay and  max 1247.5 ps   The lane bounds its half of every such path
+        sts_ack pins, and through their                       to half a tx_clk period, and the top bounds
+        cfg_ack, cfg_loaded, sts_req and                      its half alike, so a crossing settles within
+        sts_data pins                                         one tx_clk period end to end.
+func    from scan_in[*], to scan_out[*]       false path      The scan flops keep their scan input check
+                                                              with scan_en at 0, and the last flop of each
+                                                              chain still drives its scan output, but scan
+                                                              data moves only in shift.
+shift   from core_rst_n, presetn and          max 10 ns       The reset synchronizers are clocked by
+        tx_rst0_n to tx_rst7_n                                scan_clk here and held released by
+                                                              test_mode, so a reset pin is still bounded
+                                                              by the scan period.
+======  ====================================  ==============  =============================================
+
+7. Supplies and Power Grid
+==========================
+
+7.1 Supply Pins
+---------------
+
+The block has one supply domain, VDD and VSS.  Its supply pins are 73 VDD
+and 73 VSS straps on M7, each 32 nm wide and running from y = 2.151 to
+326.709 um.  The VSS straps lie at x = 2.576 + 5.376 k um and the VDD straps
+64 nm east of them, for k from 0 to 72 (layout of commit 102ad41).  Both sit
+on free tracks between the reserved ones of section 7.3.
+
+7.2 Grid
+--------
+
+The grid of the top and of each lane is listed below, from the power grid
+scripts of both levels and the layout of commit 102ad41.
+
+=====  ========  ========  ========  =======================================================
+Level  Layer     Width     Pitch     Extent
+=====  ========  ========  ========  =======================================================
+both   M1, M2    18 nm     0.54 um   rails on the row edges
+top    M5        0.120 um  5.4 um    vertical, above the lane row (y = 104.7 to 326.8 um),
+                                     reaching the SRAMs' M4 supply bars
+top    M6        0.288 um  5.4 um    horizontal, over the whole core and across the lanes
+top    M7        32 nm     5.376 um  vertical, the supply pins of section 7.1
+lane   M5        0.120 um  5.4 um    vertical, seven per net over the lane's height, the
+                                     lane's supply pins, crossed by the top's M6 straps
+=====  ========  ========  ========  =======================================================
+
+7.3 Reserved M7 Tracks
+----------------------
+
+Every third M7 track is kept free over the whole block for the chip's
+trigger buses, for signal and supply metal alike (*sunlight-inj
+Specification*, section 3).  On the 64 nm M7 grid the reserved tracks lie at
+x = 0.016 + 0.192 k um from the die's west edge, 2,050 of them across the
+die, and the layout draws a routing obstruction along each.  In the final
+layout of commit 102ad41 no wire, via or strap of the block touches a
+reserved track.  Note that the top's abstract blocks the whole of M7, so
+the reserved tracks are free in the layout but not open in the abstract
+(section 9).
+
+8. Static IR Drop
+=================
+
+The static IR-drop limit is 3% per rail in all, split as 2.0% at the top and
+1.0% in a lane because the drops of the two levels add, and 5 mW is counted
+for each SRAM (*sunlight-inj Specification*, section 3).  The measured drops
+at SS are listed below.  They are static, with ideal supplies at each level's
+supply pins, so the chip's drop up to the top's M7 straps is not
+included.
+
+=====  ======  =====  ===============  ========================================  ==================
+Level  Limit   Rail   Drop             Worst place                               Run
+=====  ======  =====  ===============  ========================================  ==================
+top    2.0%    VDD    0.80% (5.04 mV)  SRAM clock buffer at 330.7, 128.8 um      injector-signoff-4
+top    2.0%    VSS    0.84% (5.28 mV)  the same buffer                           injector-signoff-4
+lane   1.0%    VDD    0.18% (1.12 mV)  core_clk root buffer at 16.6, 74.8 um     lane-signoff-2
+lane   1.0%    VSS    0.24% (1.54 mV)  core_clk leaf buffer at 15.5, 75.1 um     lane-signoff-2
+=====  ======  =====  ===============  ========================================  ==================
+
+The worst VSS drops of the two levels add to 1.08%, against 3%.  The top's
+figures count each lane at the 2.03 mW of the lane run and are estimates
+(section 11).
+
+9. Hand-off Views
+=================
+
+The lane is handed to the top, and the top to the chip, as the views listed
+below.  Each Liberty model is written at one corner in a session of its own,
+from constraints that set no driving cell on the inputs, because the model
+would count that cell's delay into every arc and the next level's
+drivers stand there.  The lane's model constraints leave scan_en free and
+hold test_mode at 0, so its model carries the arcs of both modes, the scan
+ports included, and its asynchronous ports keep their hold arcs.  The top's
+models are written from its functional constraints.
+
+===========  ===========================================  ===========================================
+View         Lane                                         Top
+===========  ===========================================  ===========================================
+abstract     lane.lef, pins on M5 (read bus, core side,   injector.lef, pins as in section 2, VDD and
+             configuration, status and scan on the north  VSS on M7 as in section 7.1, M1 to M7
+             edge, PHY word, tx_clk and tx_rst_n on the   blocked over the outline
+             south edge), VDD and VSS on M5, M1 to M5
+             blocked over the outline
+models       lane_SS.lib, lane_TT.lib, lane_FF.lib, both  injector_SS.lib, injector_TT.lib,
+             modes                                        injector_FF.lib, functional mode
+parasitics   lane_SS.spef, lane_TT.spef, lane_FF.spef     injector_SS.spef, injector_TT.spef,
+                                                          injector_FF.spef
+netlist      lane.v, without physical-only cells          injector.v, without physical-only cells
+constraints  lane_func.sdc, lane_shift.sdc, written from  injector_func.sdc, injector_shift.sdc, with
+             the built clock tree                         the reference pins of the port delays
+layout       lane.gds                                     injector.gds, the lanes merged, each SRAM
+                                                          an empty cell of its name
+===========  ===========================================  ===========================================
+
+The lane views of commit 102ad41, under which the measured top was built,
+were written from the functional constraints alone.  In them scan_in,
+scan_en and test_mode carry no timing arcs, so the top's hold repair saw no
+hold need at the lanes' scan inputs.  The top's models carry no arcs on
+scan_clk, scan_en, test_mode or scan_in, so the chip times shift mode from
+the top's netlist, parasitics and shift constraints.  The top's abstract
+blocks the whole of M7, reserved tracks included.
+
+10. Scan
+========
+
+The injector has 36 scan chains on scan_in[35:0] and scan_out[35:0], which
+shift on scan_clk in shift mode.  Chains 0 to 3 are the top's own, and lane
+N owns chains 4+4N to 4+4N+3.  Each chain holds the registers of one
+functional clock domain, which also sets the clock that its ports are timed
+against in func.  The chains are listed below with their lengths and
+inversion, as traced and shifted by the project's own scan check on the
+sign-off netlists of commit 102ad41.  The scan flop has an inverted output
+only, so a chain inverts once per flop and once per inverter on its path.
+
+===========  =====  ==========  ======  =========  =======================================
+Chains       Owner  Domain      Flops   Inverting  Note
+===========  =====  ==========  ======  =========  =======================================
+0, 1         top    core_clk    1,198   no
+2            top    core_clk    1,223   yes        ends with the 25 early-clocked loop
+                                                   registers and one ordinary flop
+3            top    pclk        1,036   no
+4+4N         lane   core_clk    1,327   yes
+5+4N         lane   core_clk    1,326   no
+6+4N         lane   tx_clkN     799     yes
+7+4N         lane   tx_clkN     798     no
+===========  =====  ==========  ======  =========  =======================================
+
+The chains hold 38,655 flops in all, 4,655 of the top and 4,250 in each
+lane, and all chains shifted their pattern with no miss.  The longest chain
+sets 1,327 shift cycles.  The SRAM chip enables are held off in shift mode.
+
+11. Figures from the SRAM's Typical View
+========================================
+
+fakeram7_256x256 has a typical timing view only, so the constraints time it
+at SS and FF with twice the on-chip derate (0.90 early, 1.10 late).  The
+figures that rest on that view are estimates, and they are listed below.
+
+=======================================  =========================  ==============================================
+Figure                                   Value                      Source
+=======================================  =========================  ==============================================
+SRAM clock to rd_out, setup and hold     240 ps, 55 ps, 55 ps       *sunlight-inj Specification*, section 6
+memory loop stage budgets                639.4 to 794.4 ps left     *sunlight-inj Specification*, section 10.2
+setup into the SRAMs, SS                 +165.2 ps                  flat timing of the layout of commit 102ad41
+setup from the SRAMs, SS                 +104.6 ps                  as above
+hold into the SRAMs, FF                  +4.2 ps                    as above
+hold from the SRAMs, FF                  +190.6 ps                  as above
+top power at SS, workload run            158.3 mW                   injector-signoff-4
+top static IR drop                       0.80% VDD, 0.84% VSS       injector-signoff-4
+=======================================  =========================  ==============================================
+
+The top's worst setup (+59.5 ps at SS) and hold (+2.6 ps at FF) in run
+injector-signoff-4 lie on paths that touch no SRAM.
+
+12. What Was Not Checked
+========================
+
+The checks that were not made, or were made only in part, are listed below
+with the run that states it.  In the last column both runs are
+injector-signoff-4 and lane-signoff-2.
+
+===================  ===========================================================  ==================
+Area                 Not checked                                                  Run
+===================  ===========================================================  ==================
+SRAM layout          The kit has no GDS for fakeram7_256x256, so the SRAMs are    injector-signoff-4
+                     black boxes, taken as their LEF pins, in DRC and LVS, and
+                     the chip must supply their layout.
+DRC                  The deck ran on 264 of the top's 1,320 windows and on 36     both runs
+                     of the lane's 44.  Markers of rules that the kit's stock
+                     blocks also break (106,256 and 14,095) were not judged.
+LVS and antenna      The kit has no LVS deck and no antenna rules.  Metal and     both runs
+                     vias were traced to the cells' pins and no device was
+                     extracted.  At the top the lanes were traced to their pins
+                     and not inside.
+flat timing, shift   Hold misses on the layout of commit 102ad41 (section 3.3).   own checks of
+                     The top's sign-off times the lanes by their models and       commit 102ad41
+                     does not see these paths.
+shift lag            The lag of the present shift clock arrangement (section      not run
+                     3.3) has not been measured.
+scan                 Equivalence was proved with scan_en at 0 and scan_out left   both runs
+                     out, so the chains are checked by the shift simulation of
+                     section 10 alone.  No capture mode is constrained and no
+                     test coverage figure exists.
+crossings            Structure only.  Gray coding, pulse widths and the data's    both runs
+                     stability are left to the testbench, shift mode was not
+                     searched, and the top does not see the lanes' crossings.
+power and IR drop    Activity comes from a simulation without cell delays, so     both runs
+                     glitch power is left out.  IR drop is static only, and one
+                     set of RC rules serves SS and FF.
+===================  ===========================================================  ==================
