@@ -105,6 +105,13 @@ scheme = "other"
 from   = ["tx_rst*_n"]
 reason = "raw transmit reset pins, each wired to its lane's own reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan data into each lane's chains, which its scan flops take only while scan_en is high; the functional mode holds scan_en low, and the lane's model carries these arcs for shift mode"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
