@@ -68,12 +68,19 @@ if {$spef(TOP) ne "none"} {
 proc clock_pins {clock {level ""}} {
     set memories [lmap pin [memory_clock_pins] { get_full_name $pin }]
     set found {}
-    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-        # The search behind all_registers ignores case analysis, and would
-        # take in registers behind a clock gate that a held input closes
-        if {$clock ni [lmap carried [get_property $pin clocks] { get_name $carried }]} {
-            continue
+    # The search behind all_registers ignores case analysis, and would take
+    # in registers behind a clock gate that a held input closes.  The pins
+    # that the clock reaches are kept for each clock.
+    global clocked_pins
+    if {![info exists clocked_pins($clock)]} {
+        set clocked_pins($clock) {}
+        foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+            if {$clock in [lmap carried [get_property $pin clocks] { get_name $carried }]} {
+                lappend clocked_pins($clock) $pin
+            }
         }
+    }
+    foreach pin $clocked_pins($clock) {
         set name [get_full_name $pin]
         if {$name in $memories} {
             continue
