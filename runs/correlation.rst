@@ -172,13 +172,14 @@ where the route stage gave -39.6 to -33.9 ps.
 ---------------
 
 The TT corner, which sign-off times and the flow does not, was not
-compared.  The flow's make stages were not run with the change, so the
-route stage's own reports, the lane's and top's hand-off models and their
-SPEF files still come from the old extraction.  Slews at placement, clock
-tree and global route, where the parasitics are estimates, were not
-compared, and the repairs there still see no slew on held nets.  The lane's
-scan enable tree stands 14.4 ps under the 320 ps limit at SS and was built
-without that reading.  Sign-off reads the kit's sequential libraries with
+compared.  The comparison above ran on the layouts of commit 102ad41; the
+flow's stages have used the changed extraction since commit 307c333, whose
+layouts are described in *Lane, third route* and *Top level, third route*.
+Slews at placement, clock tree and global route, where the parasitics are
+estimates, were not compared.  Since commit 307c333 the lane's clock tree
+stage repairs the nets behind scan_en and test_mode with both ports free,
+and the scan enable tree of that lane stands at 295.7 ps at SS against the
+320 ps limit.  Sign-off reads the kit's sequential libraries with
 the when conditions of some arcs removed, while the flow reads them as
 shipped.  The library setup times of the traced checks agree, but no other
 arc was checked.  The two layouts of run j in the record of the second

@@ -37,3 +37,13 @@ injector-route-2h,injector,route,66.1,0.0,10.5,,0,,,6e782e0
 injector-route-2,injector,route,53.7,0.0,4.9,,0,,,102ad41
 injector-signoff-4,injector,signoff,59.5,0.0,2.6,0,0,6134.2,46845,102ad41
 injector-route-2j,injector,route,61.6,0.0,10.8,,0,,,102ad41
+lane-route-3a,lane,route,97.3,0.0,4.8,,0,,,d0a9e8d
+lane-route-3,lane,route,100.0,0.0,4.6,,0,,,307c333
+lane-signoff-3,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,307c333
+injector-route-3a,injector,route,102.7,0.0,3.6,,0,,,d0a9e8d
+injector-route-3b,injector,route,,,,,200,,,d0a9e8d
+injector-route-3d,injector,groute,87.4,0.0,13.6,0,,,,d0a9e8d
+injector-route-3e,injector,route,90.6,0.0,4.6,,0,,,d0a9e8d
+injector-route-3f,injector,route,67.4,0.0,8.3,,0,,,d0a9e8d
+injector-route-3,injector,route,87.6,0.0,4.8,,0,,,307c333
+injector-signoff-5,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,307c333

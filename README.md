@@ -14,89 +14,98 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-Both levels are routed to GDS, and `make signoff`, run whole from a clean
-checkout of commit 102ad41, gives SIGNOFF PASS on each: the lane in run
-lane-signoff-2 ([lane record](runs/lane-route-2.rst)) and the top in run
-injector-signoff-4 ([top record](runs/injector-route-2.rst)). Every figure
-below comes from that run unless it names another. **The design is not
-signed off yet**: the project's own flat timing across the hierarchy misses
-hold in shift mode (see Open items).
+Both levels are routed to GDS. On the layout that this commit builds, the
+sign-off command gives a pass on every check of the lane and the top in
+both modes (runs lane-signoff-3 and injector-signoff-5, with the crossing
+list and the committed views completed after them, see the records), and
+every one of the project's own target scripts passes, flat timing across
+the hierarchy in both modes at SS and FF included. `signoff/pending` is
+empty. The run of `make signoff` from a clean checkout, which decides the
+release, is recorded in [runs/](runs/). The records of this pass are
+[runs/lane-route-3.rst](runs/lane-route-3.rst) and
+[runs/injector-route-3.rst](runs/injector-route-3.rst), and the figures of
+the sign-off command are in [runs/signoff.csv](runs/signoff.csv).
 
-The table below gives the targets of the specification against the measured
-results. The runs and their commits are listed in
-[runs/runs.csv](runs/runs.csv), the sign-off command's figures in
-[runs/signoff.csv](runs/signoff.csv), and each run is described in the
-records under [runs/](runs/).
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +97.9 ps, top +59.5 ps | lane-signoff-2, injector-signoff-4 |
-| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +3.0 ps, top +2.6 ps | lane-signoff-2, injector-signoff-4 |
-| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +13.7 ps, hold +2.6 ps; shift: hold -27.7 ps at SS, -61.5 ps at FF (missed) | own check, make signoff |
-| Payload per lane and crossing | 512 bits | 512 bits | bench workload, both sign-off runs |
-| Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.796 to 17.822 ns | injector-signoff-4 |
+| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +100.3 ps, top +87.5 ps | sign-off |
+| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +3.5 ps, top +7.9 ps | sign-off |
+| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +43.2 ps (SS), hold +19.5 ps (SS), +7.9 ps (FF); shift: hold +26.5 ps (SS), +11.7 ps (FF) | own check |
+| Shift lag, tx_clk pin after core_clk pin, each lane | 40 to 120 ps | 89.8 to 92.9 ps at SS, 57.5 to 60.0 ps at FF | own check |
+| Payload per lane and crossing | 512 bits | 512 bits | bench workload, sign-off |
+| Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.796 to 17.822 ns | sign-off |
+| Die area (goals) | lane <= 4,000 um2, top <= 130,000 um2 | lane 3,963.5 um2, top 129,388.0 um2 | sign-off |
 | Utilization, lane (placed) | 58% | 58.3% | lane-place-2 |
 | Utilization, top (placed, lanes at footprint) | 46% | 45.9% (top's own cells 7.1%) | floorplan check, commit 6e782e0 |
 | Channels between lanes | <= 12 um | 10.01 um | floorplan check, commit 6e782e0 |
-| SLVT share | <= 35% | lane 1.6%, top 7.4%, whole 3.5% | own check |
-| Hold buffers | < 10% of cell area | lane 2.88%, top 7.17% | own check |
-| core_clk insertion, top registers | <= 350 ps | 341.6 ps at SS, 225.4 ps at FF | own check, flat |
-| core_clk insertion, lane registers | <= 600 ps | 380.3 ps at SS | own check, flat |
-| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 175.0 ps, 2.9 ps at SS | own check, flat |
-| core_clk skew outside the scheduled groups | <= 100 ps | 66.0 ps at SS, 64.0 ps at FF | own check, flat |
-| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | met at SS and FF ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
-| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 0.84%, lane 0.24% | injector-signoff-4, lane-signoff-2 |
-| DRC, LVS, router | clean | clean at both levels | both sign-off runs |
-| Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | both sign-off runs, CI |
-| Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | both sign-off runs, CI |
+| SLVT share | <= 35% | lane 1.7%, top 8.0%, whole 3.7% | own check |
+| Hold buffers | < 10% of cell area | lane 4.40%, top 4.60% | own check |
+| core_clk insertion, top registers | <= 350 ps | 329.2 ps at SS, 221.8 ps at FF | own check, flat |
+| core_clk insertion, lane registers | <= 600 ps | 384.8 ps at SS | own check, flat |
+| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 175.0 ps and 3.1 ps at SS (lane 0) | own check, flat |
+| core_clk skew outside the scheduled groups | <= 100 ps | 72.0 ps at SS, 59.7 ps at FF | own check, flat |
+| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | SRAMs -36.6 to -32.4 ps (SS), -18.4 to -14.7 ps (FF); loop -11.4 to -8.2 ps (SS), -9.0 to -6.6 ps (FF) ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
+| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 0.86%, lane 0.24% | sign-off |
+| DRC, LVS, router | clean | clean at both levels | sign-off |
+| Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | sign-off, CI |
+| Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | sign-off, CI |
 | Scan shift through all 36 chains | every chain shifts | 38,655 flops, no miss | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
-| Placed cells | 22,000 a lane, 191,000 in all (planned) | lane 11,698, top 46,845 (with buffers and taps), all 140,429 | both sign-off runs |
+| Placed cells | 22,000 a lane and 191,000 in all in the statement of work; about 140,000 in the corrected plan | lane 12,167, top 45,385 (with buffers and taps), all 142,721 | sign-off |
 
 The scheduled offsets are those fixed in the specification after the first
 routed top: -30 ps (SS) and -18 ps (FF) at the SRAM clock pins, -15 and -9
-ps at the loop registers. The plan's first values of -100 and -60 ps could
-not be built under the 350 ps insertion limit (review finding L1 in
+ps at the loop registers (review finding L1 in
 [doc/design_review.rst](doc/design_review.rst)).
 
-Measured sizes at commit 102ad41: the lane synthesizes to 9,891 cells,
-places and routes to 11,698 cells of 2,266.4 um2 in a 39.04 x 101.52 um
-footprint; the top synthesizes to 17,439 cells of its own and routes to
-46,845 cells of 6,134.2 um2 in a 393.44 x 328.86 um die, with 16 SRAMs of
-76,396 um2.
+Measured sizes: the lane synthesizes to 9,891 cells and places and routes to
+12,167 cells of 2,302.6 um2 in a 39.04 x 101.52 um footprint; the top
+synthesizes to 17,455 cells of its own and routes to 45,385 cells of
+5,971.9 um2 in a 393.44 x 328.86 um die. The 16 SRAMs take 44,688 um2, and
+with the eight lane footprints the macros take 76,396 um2. Power on the
+workload is 158.5 mW at the top, of which 146.8 mW is the SRAMs' (5 mW
+each at the typical view, as the specification counts them) and 2.0 mW a
+lane.
 
 RTL freeze is declared at commit 09a26ff, where coverage joined CI. The RTL
-has not changed since commit 85d0e36. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+has not changed since commit 85d0e36.
 
-## Open items
+### What changed in the third pass
 
-The first item stands in `signoff/pending` as two rows, with its figures.
+* In shift mode each lane's transmit mux takes scan_clk from the net that
+  drives the lane's core_clk pin, through an AND gate with test_mode, so the
+  two clock pins of a lane share all but their last cells. Their lag is
+  budgeted at 40 to 120 ps in the specification, the lane's shift
+  constraints time both ends, and the own clock check holds it at SS and FF.
+  Flat hold in shift mode, missed by 61.5 ps at FF before, now passes.
+* The lane's timing models carry the arcs of both modes, so the top's
+  repair and sign-off time the lanes' scan inputs in shift mode.
+* The flow extracts routed layouts with OpenROAD and reads slews with held
+  inputs free; its final slack now agrees with sign-off's within 3.9 ps and
+  its worst slew within 0.2% ([runs/correlation.rst](runs/correlation.rst)).
+* The top's placement keeps each pin-channel crossing to 25% cells, the tree
+  repair buffers nets over 100 um, and a scripted repair stage on the routed
+  database (`make injector-eco`) mends slew and hold misses with one buffer a
+  net; on the final layout it found none.
+* The clock changes had a review of their own from the statement of work and
+  the specification alone; findings K1 to K3 and their fixes are in
+  [doc/design_review.rst](doc/design_review.rst).
 
-* Flat hold in shift mode misses by 27.7 ps at SS (28 endpoints) and
-  61.5 ps at FF (43 endpoints). The misses are inside the lanes, on the
-  crossings from transmit to core registers, which shift mode times as
-  paths of scan_clk: at the top, scan_clk reaches a lane's core_clk pin
-  through the core_clk mux on the west edge and the lanes' branch, about
-  150 ps at SS after it reaches the tx_clk pin. On a trial layout the lanes'
-  scan inputs also missed at FF, because the lane's model is written in the
-  functional mode and gives the top no hold need on them. A trial fix (the
-  transmit trees delayed in shift mode, delay cells ahead of the lane's
-  synchronizers and on the lanes' scan inputs) passed at SS and still missed
-  by 45.1 ps at FF; it is described in the top record and not committed.
-* The same misses are not seen by the sign-off command, which times each
-  lane by its model at the top and each lane with both its clock pins on one
-  scan clock alone.
-* Margins are thin: insertion at the top's registers is 8.4 ps under its
-  limit, hold at FF is +2.6 ps at the top and +3.0 ps in the lane, and flat
-  hold at FF in the functional mode is +2.6 ps.
-* On the flat check the SRAM clock pins lie up to 5.8 ps after their plan
-  at SS and 7.7 ps at FF, inside the 20 ps windows.
-* The lane's planned size of 22,000 cells was corrected in the specification
-  to the measured one, because the lane holds about half of that with the
-  word delay at its largest depth of 16; no logic was added to reach a size.
-* The top's GDS stage is rerun whenever make is called with other view
-  variables than the run that built it; its output is the same merge.
+## Notes and limits
+
+* Margins: hold at FF is +3.5 ps in the lane and +7.9 ps at the top; the lane's
+  scan enable tree has 295.7 ps of slew at SS against a limit of 320 ps.
+* The SRAMs have a typical view only. Their timing at SS and FF uses a
+  doubled derate, and their power is an estimate.
+* The kit has no layout of the SRAM, so DRC and LVS treat it as a black box.
+* The lane's planned size of 22,000 cells was corrected in the
+  specification to the measured one: the lane holds about half of that with
+  the word delay at its largest depth of 16, and no logic was added to reach
+  a size.
+* The CI equivalence proof runs with scan held off, so scan mode is not
+  proved; the scan shift simulation covers the chains.
+* No testbench run enters or leaves shift mode; the sequence for it is a
+  rule of the specification (review finding K2).
 
 ## Documents
 
@@ -105,6 +114,8 @@ The first item stands in `signoff/pending` as two rows, with its figures.
 | [doc/spec.rst](doc/spec.rst) | specification: floorplan, clocking, units, schedule, formats, resets, crossings, offsets, budgets, test plan |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome wherever requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, clocks and modes, budgets, grid, scan chains |
+| [doc/offsets.rst](doc/offsets.rst) | the scheduled clock offsets measured on the routed design (generated) |
 | [model/murphi/README.rst](model/murphi/README.rst) | Murphi models of the slot scheduler and what they found |
 | [tb/README.rst](tb/README.rst) | testbench runs, what each checks, surviving mutants |
 | [runs/](runs/) | the run table and a record of each run that decided something |
@@ -124,6 +135,9 @@ sign-off command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 | `make sim`, `make sim-4state` | every bench run in two-state and four-state simulation |
 | `make lane-views`, `make injector-views` | each level from RTL to GDS and hand-off views, one saved database per stage |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own target scripts |
+| `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
+| `make abstracts` | copies each level's LEF and Liberty models to `views/`, which sign-off's `rebuilt` check compares |
+| `make offset-table-update` | writes `doc/offsets.rst` from the routed database; `make offset-table` fails when the committed table differs |
 
 `.ci/run` installs what CI uses and calls `make ci`. `build/` may be a link
 to a cache folder, and make rebuilds every result in it from committed files.
