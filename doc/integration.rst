@@ -15,13 +15,16 @@ west to east.  It is built in ASAP7 for a core_clk period of 891.1 ps at SS
 straps on M7, and to the views of section 9.  What is seen at the ports is
 specified in *sunlight-inj Interface*.
 
-The measured figures in this document come from the layout of commit 102ad41
-and its sign-off runs, injector-signoff-4 for the top and lane-signoff-2 for
+The measured figures in this document come from the layout of commit 4db05ab
+and its sign-off runs, injector-signoff-5 for the top and lane-signoff-3 for
 the lane, unless a table names another source.  In those runs the top holds
-46,845 placed cells of its own (6,134.2 um2), each lane 11,698 (2,266.4 um2),
-and the top draws 158.3 mW at SS on the workload run.  Both levels pass the
-sign-off command, but the project's flat timing across both levels misses
-hold in shift mode (section 3.3), so the design is not signed off yet.
+45,385 placed cells of its own (5,971.9 um2), each lane 12,167 (2,302.6 um2),
+and the top draws 158.5 mW at SS on the workload run.  In the own checks of
+commit 4db05ab the clocks, offsets, cells, scan chains and the flat timing
+of both levels meet their targets.  Release 1.0 is built from commit
+bb1d83a, whose flow gives the same layout figure for figure.  From a clean
+checkout of that commit the sign-off command passes on both levels, in the
+runs of make signoff and with its release bars, and so do the own checks.
 
 2. Outline and Pins
 ===================
@@ -30,7 +33,7 @@ hold in shift mode (section 3.3), so the design is not signed off yet.
 -----------
 
 The outline and the large blocks inside it are listed below, measured in run
-injector-signoff-4 and in the layout of commit 102ad41.
+injector-signoff-5 and in the layout of commit 4db05ab.
 
 ===================  ============================================================
 Item                 Value
@@ -49,13 +52,13 @@ metal                signals and supply on M1 to M7, nothing on M8 or above
 The 1,088 signal pins are listed below by edge.  They are on M5 at the north
 and south edges and on M4 at the west and east edges, each a 24 nm wide
 rectangle reaching in from the die edge, 0.5 um long for core_clk and the
-south pins and 84 nm long for the others (layout of commit 102ad41).  The
+south pins and 84 nm long for the others (layout of commit 4db05ab).  The
 edges are those planned in *sunlight-inj Specification*, section 3.
 
 =====  =====  =========================================================  ====  ======================
 Edge   Layer  Ports                                                      Pins  Position (um)
 =====  =====  =========================================================  ====  ======================
-north  M5     ld_valid, ld_addr[11:0], ld_data[255:0], ld_ready          270   x = 150.6 to 206.3
+north  M5     ld_valid, ld_addr[11:0], ld_data[255:0], ld_ready          270   x = 152.5 to 229.5
 south  M5     phy0_data[79:0] to phy7_data[79:0], tx_clk0 to tx_clk7,    656   below each lane
               tx_rst0_n to tx_rst7_n                                           (section 2.3)
 west   M4     core_clk, core_rst_n, pclk, presetn, ttc_orbit,            87    y = 103.7 to 326.7
@@ -67,14 +70,14 @@ east   M4     scan_clk, scan_en, test_mode, scan_in[35:0],               75    y
 =====  =====  =========================================================  ====  ======================
 
 core_clk enters the west edge at y = 222.68 um, level with the channel
-between the SRAM rows, and pclk at y = 104.12 um.  scan_clk enters the east
-edge at y = 109.88 um.
+between the SRAM rows, and pclk at y = 109.02 um.  scan_clk enters the east
+edge at y = 119.00 um.
 
 2.3 Lanes and Their PHY Pins
 ----------------------------
 
 Each lane's PHY word, transmit clock and transmit reset pins lie straight
-below it on the south edge, as listed below (layout of commit 102ad41).  The
+below it on the south edge, as listed below (layout of commit 4db05ab).  The
 lane pitch is 49.056 um, so the channels between lanes are 10.014 um wide.
 
 =======  ==================  =======================  ==========  ============
@@ -98,24 +101,24 @@ u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
 
 The four clock families are listed below with the planned periods and
 uncertainties of *sunlight-inj Specification*, section 2, and the measured
-mean clock arrival at the registers that each one clocks.  The arrivals at
-the top's registers come from run injector-signoff-4, and those at the
-lanes' registers from the project's own clock check, flat over both levels,
-on the layout of commit 102ad41.
+clock arrival at the registers that each one clocks.  The mean arrivals at
+the top's registers come from run injector-signoff-5, and the latest
+arrivals at the lanes' registers from the own checks of commit 4db05ab,
+which time both levels flat.
 
 ==========  ============  ========  ==========  ==========================  =========================
 Clock       Port          Period    Setup unc.  Registers                   Arrival, SS and FF (ps)
 ==========  ============  ========  ==========  ==========================  =========================
-core_clk    west edge     891.1 ps  26.7 ps     top registers               301.0 and 200.3
-                                                lane registers (latest)     380.3 and 265.8
-tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only                 172.2 to 175.0 and
-            under lane N                                                    109.9 to 111.2
-pclk        west edge     10 ns     300 ps      APB slave and registers     314.0 and 211.1
-scan_clk    east edge     10 ns     300 ps      top registers, shift only   466.8 and 324.6
+core_clk    west edge     891.1 ps  26.7 ps     top registers               294.5 and 197.3
+                                                lane registers (latest)     384.8 and 265.8
+tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        172.1 to 177.0 and
+            under lane N                                                    110.1 to 112.5
+pclk        west edge     10 ns     300 ps      APB slave and registers     313.2 and 213.3
+scan_clk    east edge     10 ns     300 ps      top registers, shift only   468.3 and 329.1
 ==========  ============  ========  ==========  ==========================  =========================
 
 Hold uncertainty is 8 ps for all clocks.  In shift mode scan_clk clocks the
-registers of both levels.  The functional clocks are
+registers of both levels (section 3.3).  The functional clocks are
 asynchronous to each other, and scan_clk runs only in shift mode.  The
 constraints declare no clock groups.  Each crossing between core_clk and
 pclk and between pclk and a lane is bounded by a maximum delay with its hold
@@ -136,6 +139,12 @@ func   0          0        core_clk, tx_clkN and pclk    release through two sta
 shift  1          1        scan_clk                      held released               held off
 =====  =========  =======  ============================  ==========================  ==================
 
+Shift mode is entered and left with every reset asserted and every clock
+input stopped low while test_mode changes, and scan_en changes only while
+test_mode is 1.  After exit the functional clocks run for RESET_MIN before
+the resets are released, and the playback window is loaded again
+(*sunlight-inj Specification*, section 11).  No testbench run uses shift mode.
+
 3.3 Clock Muxes
 ---------------
 
@@ -144,24 +153,20 @@ test_mode is 1.  There are ten, one each for core_clk, pclk and tx_clk0 to
 tx_clk7, and each is placed next to its port.  The core_clk and pclk muxes
 take scan_clk from its port.  Each transmit mux takes its shift clock from
 the net that drives its lane's core_clk pin, through an AND gate with
-test_mode placed beside that pin, and the gate keeps core_clk off the mux in
-func.  The two clock pins of a lane therefore receive scan_clk over paths
-that share all but their last cells, and the tx_clk pin must lag the
-core_clk pin within the budget of *sunlight-inj Specification*, section 2.
+test_mode beside that pin, which keeps core_clk off the mux in func.  A
+lane's two clock pins thus receive scan_clk over paths that share all but
+their last cells, and the tx_clk pin must lag by 40 to 120 ps at SS and FF
+(*sunlight-inj Specification*, section 2).  The lane's shift constraints
+cover that window with scan_clk_tx on tx_clk 80 ps after scan_clk on
+core_clk and 40 ps more uncertainty between the two.
 
-In the layout of commit 102ad41 the core_clk mux lies 2.3 um from its port,
-the pclk mux 25.8 um in from the west edge at the height of its port, and
-each transmit mux in the channel beside its lane, 20.0 to 23.3 um from its
-port.
-
-That layout was built before the transmit muxes took their shift clock from
-the lanes' core_clk branch.  In it each transmit mux took scan_clk straight
-from the scan_clk tree, and a lane's core_clk pin received scan_clk about
-150 ps after its tx_clk pin at SS (*Top level, second route*).  The
-project's flat timing of both levels then misses hold in shift mode by
-27.7 ps at SS (28 endpoints) and by 61.5 ps at FF (43 endpoints), on the
-crossings from transmit to core registers inside the lanes.  The lag of the
-present arrangement has not yet been measured on a layout.
+In the layout of commit 4db05ab the core_clk mux lies 2.3 um in from the
+west edge and the pclk mux 25.8 um, each at the height of its port.  Each
+transmit mux lies in the channel beside its lane, 20.1 to 22.8 um from its
+port, and each AND gate 1.1 to 1.9 um north of its lane's core_clk pin.  In
+the own checks of commit 4db05ab the lag is 89.8 to 92.9 ps at SS and 57.5
+to 60.0 ps at FF, and the flat timing of both levels meets hold in shift
+mode by 26.5 ps at SS and 11.7 ps at FF.
 
 4. Resets
 =========
@@ -179,7 +184,7 @@ core_rst_n  core_clk  at the top, which passes the           scheduler, slips, l
 tx_rstN_n   tx_clkN   inside lane N                          lane N's transmit side, configuration copy and
                                                              cfg_loaded
 presetn     pclk      at the top                             APB registers and status copies, and marks all
-                                                             domain for a new configuration
+                                                             domains for a new configuration
 ==========  ========  =====================================  =================================================
 
 Every reset must be held low for at least RESET_MIN, 100 ns, which is 10
@@ -192,8 +197,7 @@ domain then follows its own row of *sunlight-inj Interface*, section 4.
 
 After a core reset ld_ready stays 0 until the core configuration is loaded
 with load_en set, and the crossing phase is undefined until the first
-ttc_bx_reset.  During presetn apb_pready is 0.  In shift mode test_mode
-holds the synchronizers released.
+ttc_bx_reset.  During presetn apb_pready is 0.
 
 5. Port Budgets
 ===============
@@ -226,12 +230,12 @@ All inputs are driven by a BUFx4_ASAP7_75t_R and all outputs load 5 fF in
 both modes.  test_mode, scan_en and scan_clk are held at 0.  The reset ports
 have no port budget and are bounded by a maximum delay alone (section 6).
 
-In run injector-signoff-4 the port registers' clocks lie within 13.3 ps of
-the mean at SS for core_clk (16.3 ps at FF) and within 5.2 ps for pclk, and
-the block's worst setup path is a port path, ld_data[198] to its beat
-register, at +59.5 ps at SS.  The flat timing of both levels gives +13.7 ps
-on the same path, because there the mean core_clk arrival counts the lanes'
-registers as well (339.9 ps at SS against 301.0 ps).
+In run injector-signoff-5 the port registers' clocks lie within 6.1 ps of
+the mean at SS for core_clk (6.8 ps at FF) and within 3.9 ps for pclk.  The
+block's worst setup path through a port runs from ttc_orbit to its register,
+at +95.5 ps at SS.  The flat timing of both levels gives +43.2 ps on the same
+path, because there the mean core_clk arrival counts the lanes' registers as
+well (339.7 ps at SS against 294.5 ps).
 
 5.2 Shift Mode
 --------------
@@ -241,8 +245,8 @@ ttc_orbit, ttc_bx_reset and the APB inputs) have an input delay of at most
 3000 ps and all outputs an output delay of at most 3000 ps, 30% of the
 10 ns period, against the mean scan_clk arrival.  The minimum delays are
 0 ps.  test_mode and scan_en are held at 1 and the functional clock ports at
-0.  In run injector-signoff-4 the port registers' clocks lie within 23.9 ps
-of the mean scan_clk arrival at SS.
+0.  In run injector-signoff-5 the port registers' clocks lie within 50.5 ps
+of the mean scan_clk arrival at SS, against a limit of 500 ps.
 
 6. Timing Exceptions
 ====================
@@ -250,8 +254,8 @@ of the mean scan_clk arrival at SS.
 The exceptions of the top's constraints are listed below, each with the
 reason written beside it in the constraints.  Each maximum delay ignores
 clock latency and comes with a false path for hold on the same paths.  In
-run injector-signoff-4 the sign-off command found a written reason at each
-exception, and each exception matches paths.
+run injector-signoff-5 the sign-off command found a written reason at each
+of the 24 exceptions, and each exception matches paths.
 
 ======  ====================================  ==============  =============================================
 Mode    Paths                                 Exception       Reason as written
@@ -288,21 +292,22 @@ shift   from core_rst_n, presetn and          max 10 ns       The reset synchron
 The block has one supply domain, VDD and VSS.  Its supply pins are 73 VDD
 and 73 VSS straps on M7, each 32 nm wide and running from y = 2.151 to
 326.709 um.  The VSS straps lie at x = 2.576 + 5.376 k um and the VDD straps
-64 nm east of them, for k from 0 to 72 (layout of commit 102ad41).  Both sit
+64 nm east of them, for k from 0 to 72 (layout of commit 4db05ab).  Both sit
 on free tracks between the reserved ones of section 7.3.
 
 7.2 Grid
 --------
 
 The grid of the top and of each lane is listed below, from the power grid
-scripts of both levels and the layout of commit 102ad41.
+scripts of both levels and the layout of commit 4db05ab.
 
 =====  ========  ========  ========  =======================================================
 Level  Layer     Width     Pitch     Extent
 =====  ========  ========  ========  =======================================================
 both   M1, M2    18 nm     0.54 um   rails on the row edges
 top    M5        0.120 um  5.4 um    vertical, above the lane row (y = 104.7 to 326.8 um),
-                                     reaching the SRAMs' M4 supply bars
+                                     reaching the SRAMs' M4 supply bars, and over the full
+                                     height in the channels and beside the end lanes
 top    M6        0.288 um  5.4 um    horizontal, over the whole core and across the lanes
 top    M7        32 nm     5.376 um  vertical, the supply pins of section 7.1
 lane   M5        0.120 um  5.4 um    vertical, seven per net over the lane's height, the
@@ -317,10 +322,9 @@ trigger buses, for signal and supply metal alike (*sunlight-inj
 Specification*, section 3).  On the 64 nm M7 grid the reserved tracks lie at
 x = 0.016 + 0.192 k um from the die's west edge, 2,050 of them across the
 die, and the layout draws a routing obstruction along each.  In the final
-layout of commit 102ad41 no wire, via or strap of the block touches a
-reserved track.  Note that the top's abstract blocks the whole of M7, so
-the reserved tracks are free in the layout but not open in the abstract
-(section 9).
+layout of commit 4db05ab no wire, via or strap of the block touches a
+reserved track.  The top's abstract blocks the whole of M7, so the reserved
+tracks are free in the layout but not open in the abstract.
 
 8. Static IR Drop
 =================
@@ -335,15 +339,15 @@ included.
 =====  ======  =====  ===============  ========================================  ==================
 Level  Limit   Rail   Drop             Worst place                               Run
 =====  ======  =====  ===============  ========================================  ==================
-top    2.0%    VDD    0.80% (5.04 mV)  SRAM clock buffer at 330.7, 128.8 um      injector-signoff-4
-top    2.0%    VSS    0.84% (5.28 mV)  the same buffer                           injector-signoff-4
-lane   1.0%    VDD    0.18% (1.12 mV)  core_clk root buffer at 16.6, 74.8 um     lane-signoff-2
-lane   1.0%    VSS    0.24% (1.54 mV)  core_clk leaf buffer at 15.5, 75.1 um     lane-signoff-2
+top    2.0%    VDD    0.86% (5.44 mV)  repair buffer at 235.3, 128.8 um          injector-signoff-5
+top    2.0%    VSS    0.80% (5.06 mV)  SRAM clock buffer at 64.1, 129.1 um       injector-signoff-5
+lane   1.0%    VDD    0.18% (1.13 mV)  core_clk root buffer at 16.6, 74.8 um     lane-signoff-3
+lane   1.0%    VSS    0.24% (1.53 mV)  core_clk leaf buffer at 15.5, 75.1 um     lane-signoff-3
 =====  ======  =====  ===============  ========================================  ==================
 
-The worst VSS drops of the two levels add to 1.08%, against 3%.  The top's
-figures count each lane at the 2.03 mW of the lane run and are estimates
-(section 11).
+The worst drops of the two levels add to 1.04% on VDD and 1.05% on VSS,
+against 3%.  The top's figures count each lane at the 2.04 mW of the lane
+run and are estimates (section 11).
 
 9. Hand-off Views
 =================
@@ -353,9 +357,10 @@ below.  Each Liberty model is written at one corner in a session of its own,
 from constraints that set no driving cell on the inputs, because the model
 would count that cell's delay into every arc and the next level's
 drivers stand there.  The lane's model constraints leave scan_en free and
-hold test_mode at 0, so its model carries the arcs of both modes, the scan
-ports included, and its asynchronous ports keep their hold arcs.  The top's
-models are written from its functional constraints.
+hold test_mode at 0, so in the lane models of commit 4db05ab scan_in and
+scan_en have setup and hold arcs against core_clk and tx_clk, test_mode has
+none, and the asynchronous ports keep their hold arcs.  The top's models are
+written from its functional constraints.
 
 ===========  ===========================================  ===========================================
 View         Lane                                         Top
@@ -376,13 +381,12 @@ layout       lane.gds                                     injector.gds, the lane
                                                           an empty cell of its name
 ===========  ===========================================  ===========================================
 
-The lane views of commit 102ad41, under which the measured top was built,
-were written from the functional constraints alone.  In them scan_in,
-scan_en and test_mode carry no timing arcs, so the top's hold repair saw no
-hold need at the lanes' scan inputs.  The top's models carry no arcs on
-scan_clk, scan_en, test_mode or scan_in, so the chip times shift mode from
-the top's netlist, parasitics and shift constraints.  The top's abstract
-blocks the whole of M7, reserved tracks included.
+The top's models carry no arcs on scan_clk, scan_en, test_mode or scan_in,
+so the chip times shift mode from the top's netlist, parasitics and shift
+constraints.  The abstract and the three models of each level are also kept
+in the project's views folder, and sign-off checks that they equal the built
+ones, which passes in the release build.  A release step copies all views into one folder with a manifest that gives
+each file's SHA-256 digest and the commit.
 
 10. Scan
 ========
@@ -392,9 +396,9 @@ shift on scan_clk in shift mode.  Chains 0 to 3 are the top's own, and lane
 N owns chains 4+4N to 4+4N+3.  Each chain holds the registers of one
 functional clock domain, which also sets the clock that its ports are timed
 against in func.  The chains are listed below with their lengths and
-inversion, as traced and shifted by the project's own scan check on the
-sign-off netlists of commit 102ad41.  The scan flop has an inverted output
-only, so a chain inverts once per flop and once per inverter on its path.
+inversion, as traced on the netlists of the layout of commit 4db05ab.  The
+scan flop has an inverted output only, so a chain inverts once per flop and
+once per inverter on its path.
 
 ===========  =====  ==========  ======  =========  =======================================
 Chains       Owner  Domain      Flops   Inverting  Note
@@ -410,8 +414,13 @@ Chains       Owner  Domain      Flops   Inverting  Note
 ===========  =====  ==========  ======  =========  =======================================
 
 The chains hold 38,655 flops in all, 4,655 of the top and 4,250 in each
-lane, and all chains shifted their pattern with no miss.  The longest chain
-sets 1,327 shift cycles.  The SRAM chip enables are held off in shift mode.
+lane.  In the own checks of commit 4db05ab every chain shifted its pattern
+with no miss.  The longest chain sets 1,327 shift cycles.
+
+Since the lane models carry their scan arcs, the top's scan_in[4] to
+scan_in[35] reach clocked pins of the lanes in func as well.  scan_en holds
+those flops off their scan inputs there, and the top's sign-off lists these
+32 paths as crossings of the functional mode with that reason.
 
 11. Figures from the SRAM's Typical View
 ========================================
@@ -425,42 +434,41 @@ Figure                                   Value                      Source
 =======================================  =========================  ==============================================
 SRAM clock to rd_out, setup and hold     240 ps, 55 ps, 55 ps       *sunlight-inj Specification*, section 6
 memory loop stage budgets                639.4 to 794.4 ps left     *sunlight-inj Specification*, section 10.2
-setup into the SRAMs, SS                 +165.2 ps                  flat timing of the layout of commit 102ad41
-setup from the SRAMs, SS                 +104.6 ps                  as above
-hold into the SRAMs, FF                  +4.2 ps                    as above
-hold from the SRAMs, FF                  +190.6 ps                  as above
-top power at SS, workload run            158.3 mW                   injector-signoff-4
-top static IR drop                       0.80% VDD, 0.84% VSS       injector-signoff-4
+setup into the SRAMs, SS                 +138.8 ps                  flat timing of the layout of commit 4db05ab
+setup from the SRAMs, SS                 +87.5 ps                   as above
+hold into the SRAMs, FF                  +15.4 ps                   as above
+hold from the SRAMs, FF                  +185.2 ps                  as above
+top power at SS, workload run            158.5 mW                   injector-signoff-5
+top static IR drop                       0.86% VDD, 0.80% VSS       injector-signoff-5
 =======================================  =========================  ==============================================
 
-The top's worst setup (+59.5 ps at SS) and hold (+2.6 ps at FF) in run
-injector-signoff-4 lie on paths that touch no SRAM.
+In run injector-signoff-5 the top's worst setup path (+87.5 ps at SS) starts
+at an rd_out pin of bank 9 and is an estimate too.  The worst hold (+7.9 ps
+at FF) lies on a scan hop that touches no SRAM.
 
 12. What Was Not Checked
 ========================
 
 The checks that were not made, or were made only in part, are listed below
 with the run that states it.  In the last column both runs are
-injector-signoff-4 and lane-signoff-2.
+injector-signoff-5 and lane-signoff-3.
 
 ===================  ===========================================================  ==================
 Area                 Not checked                                                  Run
 ===================  ===========================================================  ==================
-SRAM layout          The kit has no GDS for fakeram7_256x256, so the SRAMs are    injector-signoff-4
+SRAM layout          The kit has no GDS for fakeram7_256x256, so the SRAMs are    injector-signoff-5
                      black boxes, taken as their LEF pins, in DRC and LVS, and
                      the chip must supply their layout.
 DRC                  The deck ran on 264 of the top's 1,320 windows and on 36     both runs
                      of the lane's 44.  Markers of rules that the kit's stock
-                     blocks also break (106,256 and 14,095) were not judged.
+                     blocks also break (110,204 and 14,086) were not judged.
 LVS and antenna      The kit has no LVS deck and no antenna rules.  Metal and     both runs
                      vias were traced to the cells' pins and no device was
                      extracted.  At the top the lanes were traced to their pins
                      and not inside.
-flat timing, shift   Hold misses on the layout of commit 102ad41 (section 3.3).   own checks of
-                     The top's sign-off times the lanes by their models and       commit 102ad41
-                     does not see these paths.
-shift lag            The lag of the present shift clock arrangement (section      not run
-                     3.3) has not been measured.
+flat timing, shift   The top's sign-off times the lanes by their models, so the   own checks of
+                     paths between a lane's two clocks in shift mode are timed    commit 4db05ab
+                     with the measured lag by the flat timing alone.
 scan                 Equivalence was proved with scan_en at 0 and scan_out left   both runs
                      out, so the chains are checked by the shift simulation of
                      section 10 alone.  No capture mode is constrained and no

@@ -144,3 +144,13 @@ The own checks on the sign-off command's netlists and parasitics:
     PASS slvt_top               8.0% of 45385 cells (limit 35%)
     scan_shift: every chain shifted its pattern (38655 flops)
     XCHECK 16314 checks, 0 unknown
+
+With the lane's models carrying the scan arcs, the top's sign-off in shift
+mode now times the 32 lane scan inputs (timing/shift/FF/sta.tsv of the
+release run, *Release 1.0*), the worst of them with 29.0 ps of hold slack:
+
+.. code-block:: text
+
+    slack  min  hold   0  0.029006  u_lane7/scan_in[1]  scan_in[33]
+    slack  min  hold   0  0.038473  u_lane7/scan_in[0]  scan_in[32]
+    slack  max  setup  0  6.188814  u_lane0/scan_in[3]  scan_in[7]

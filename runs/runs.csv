@@ -47,3 +47,7 @@ injector-route-3e,injector,route,90.6,0.0,4.6,,0,,,d0a9e8d
 injector-route-3f,injector,route,67.4,0.0,8.3,,0,,,d0a9e8d
 injector-route-3,injector,route,87.6,0.0,4.8,,0,,,307c333
 injector-signoff-5,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,307c333
+lane-signoff-4,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,bb1d83a
+injector-signoff-6,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,bb1d83a
+lane-release-1,lane,release,100.3,0.0,3.5,0,0,2302.6,12167,bb1d83a
+injector-release-1,injector,release,87.5,0.0,7.9,0,0,5971.9,45385,bb1d83a

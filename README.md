@@ -14,17 +14,19 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-Both levels are routed to GDS. On the layout that this commit builds, the
-sign-off command gives a pass on every check of the lane and the top in
-both modes (runs lane-signoff-3 and injector-signoff-5, with the crossing
-list and the committed views completed after them, see the records), and
-every one of the project's own target scripts passes, flat timing across
-the hierarchy in both modes at SS and FF included. `signoff/pending` is
-empty. The run of `make signoff` from a clean checkout, which decides the
-release, is recorded in [runs/](runs/). The records of this pass are
-[runs/lane-route-3.rst](runs/lane-route-3.rst) and
-[runs/injector-route-3.rst](runs/injector-route-3.rst), and the figures of
-the sign-off command are in [runs/signoff.csv](runs/signoff.csv).
+**Release 1.0 is commit bb1d83a, and the design is signed off.** `make
+signoff`, run whole from a clean checkout of that commit, gives SIGNOFF PASS
+on the lane and on the top in both modes, and every one of the project's own
+target scripts passes, flat timing across the hierarchy in both modes at SS
+and FF included. `signoff run --release` then passes on both levels.
+`signoff/pending` is empty. The release run is described in
+[runs/release-1.0.rst](runs/release-1.0.rst); it reproduced the working
+tree's runs lane-signoff-3 and injector-signoff-5 figure for figure, and the
+table below gives those figures unless a row names another source. The
+records of the layouts are [runs/lane-route-3.rst](runs/lane-route-3.rst) and
+[runs/injector-route-3.rst](runs/injector-route-3.rst), and the figures of the
+sign-off command are in [runs/signoff.csv](runs/signoff.csv). Commits after
+bb1d83a change documents and run records only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -90,6 +92,19 @@ has not changed since commit 85d0e36.
 * The clock changes had a review of their own from the statement of work and
   the specification alone; findings K1 to K3 and their fixes are in
   [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.0
+
+| Item | State |
+|---|---|
+| Release commit | bb1d83a |
+| `make signoff` from a clean checkout | SIGNOFF PASS lane, SIGNOFF PASS injector, own scripts all passed |
+| `signoff run --release` | SIGNOFF PASS lane, SIGNOFF PASS injector |
+| Hand-off views | `make release-views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, functional and shift SDC of both levels, with a manifest |
+| Committed abstracts | `views/lane`, `views/injector`, equal to the built ones (sign-off's rebuilt check) |
+| Offset table | [doc/offsets.rst](doc/offsets.rst) equals the one regenerated from the routed database of the release build |
+| Integration notes | [doc/integration.rst](doc/integration.rst) |
+| Open items | none in `signoff/pending`; the notes below list margins and what is not checked |
 
 ## Notes and limits
 
