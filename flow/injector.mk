@@ -95,7 +95,7 @@ injector-floorplan: injector-synth
 injector-place: injector-floorplan
 	$(call injector_stage,place,$(INJECTOR_BUILD)/pdn.odb $(INJECTOR_VIEWS) $(INJECTOR_SDC) \
 	        $(PLATFORM_DIR)/setRC.tcl flow/injector/offsets_ideal.tcl flow/common/scan_swap.tcl \
-	        flow/common/scan_stitch.tcl flow/common/report.tcl tools/injector_hooks.tcl flow/injector/place.tcl,\
+	        flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/report.tcl tools/injector_hooks.tcl flow/injector/place.tcl,\
 	    $(INJECTOR_BUILD)/place.odb,\
 	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/place.tcl)
 	@cat $(INJECTOR_BUILD)/place/summary.txt

@@ -70,7 +70,7 @@ lane-pins: lane-pdn
 # ------------------------------------------------------------------------------
 
 lane-place: lane-pins
-	$(call lane_stage,place,$(LANE_BUILD)/pins.odb $(LANE_KIT) $(LANE_SDC) flow/common/scan_stitch.tcl flow/common/report.tcl tools/injector_hooks.tcl flow/lane/place.tcl flow/lane/targets.tcl,\
+	$(call lane_stage,place,$(LANE_BUILD)/pins.odb $(LANE_KIT) $(LANE_SDC) flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/report.tcl tools/injector_hooks.tcl flow/lane/place.tcl flow/lane/targets.tcl,\
 	    $(LANE_BUILD)/place.odb,\
 	    env LANE_IN=$(LANE_BUILD)/pins.odb LANE_OUT=$(LANE_BUILD)/place.odb LANE_REPORTS=$(LANE_BUILD)/place $(PNR) flow/lane/place.tcl)
 	@cat $(LANE_BUILD)/place/summary.txt
@@ -212,6 +212,14 @@ check-floorplan-negative: lane-place
 	fi
 	grep -q "FAIL pin_sides.*phy_data\[0\] on north" $(LANE_BUILD)/check_floorplan_negative.log
 	@echo "check-floorplan-negative: the check failed on the bad input, as it must"
+	CASE_DEF=$(LANE_BUILD)/place.def CASE_OUT=$(LANE_BUILD)/no_spares.def \
+	    openroad -no_init -no_splash -exit tests/cases/spares/no_spares.tcl > $(LANE_BUILD)/no_spares_case.log 2>&1
+	if CHECK_DEF=$(LANE_BUILD)/no_spares.def CHECK_TARGETS=flow/lane/targets.tcl CHECK_SDC=constraints/lane_func.sdc \
+	    $(CHECK_FLOORPLAN) > $(LANE_BUILD)/check_floorplan_no_spares.log 2>&1; then \
+	    echo "check-floorplan-negative: the check passed a lane without spares"; exit 1; \
+	fi
+	grep -q "FAIL spare_groups .*framer holds 0 groups" $(LANE_BUILD)/check_floorplan_no_spares.log
+	@echo "check-floorplan-negative: the check failed on the lane without spares, as it must"
 
 check-floorplan-ci: check-floorplan-lane check-floorplan-negative
 

@@ -18,7 +18,7 @@ proc stitch_scan_chains {plan first_stage {tail {}}} {
     # Scan flops by clock
     set by_clock {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL"} {
+        if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
             continue
         }
         set clocks [get_property [get_pins [$inst getName]/CLK] clocks]

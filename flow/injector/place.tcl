@@ -5,6 +5,7 @@
 source [file dirname [info script]]/views.tcl
 source flow/common/scan_swap.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 source tools/injector_hooks.tcl
 
@@ -137,6 +138,68 @@ foreach {left right} [lrange $edges_x 1 end-1] {
     lappend crossings $blockage
 }
 
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Late fixes land on the memory loop, on the read bus, at the load port and
+# at the APB and timing inputs.  One group stands in the row channel under
+# each memory column, six along the read-bus band above the lanes, four
+# along the band under the load port, which also holds the write data
+# registers of every bank, and one at each set of west-edge inputs.  The groups
+# keep out of the crossings' blockages.
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+set core       [$block getCoreArea]
+set lane_top   0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane"} {
+        set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+    }
+}
+set array_y0   [lindex $edges_y 0]
+set array_y1   [lindex $edges_y end]
+set columns    [lsort -integer -unique [lmap box $sram_boxes { expr {([$box xMin] + [$box xMax]) / 2} }]]
+
+proc pin_centre {block pattern} {
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        error "spares: no port matches $pattern"
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+set groups {}
+set loop_y [expr {($channel_y0 + $channel_y1) / 2}]
+foreach x $columns {
+    lappend groups loop[llength [lsearch -all -glob $groups loop*]] [um $x] [um $loop_y]
+}
+# The read-bus groups keep to the upper edge of the band, 5 um under the
+# memories, so that the lanes' clock branch keeps the band's lower half.
+set band_y [expr {$array_y0 - [ord::microns_to_dbu 5.0]}]
+for {set index 0} {$index < 6} {incr index} {
+    set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * (2 * $index + 1) / 12}]
+    lappend groups readbus$index [um $x] [um $band_y]
+}
+set load_y [expr {($array_y1 + [$core yMax]) / 2}]
+for {set index 0} {$index < 4} {incr index} {
+    set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * (2 * $index + 1) / 8}]
+    lappend groups load$index [um $x] [um $load_y]
+}
+set west_x [expr {[$core xMin] + [ord::microns_to_dbu 6.0]}]
+lappend groups apb0 [um $west_x] [um [lindex [pin_centre $block apb_*] 2]]
+lappend groups ttc0 [um $west_x] [um [lindex [pin_centre $block ttc_*] 2]]
+place_spare_groups $groups
+
 global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
 
 # The taps and edge cells under the crossings fail the placement check
@@ -159,7 +222,7 @@ set apb_chain   {scan_in[3] scan_out[3]}
 
 set flops_of {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set clocks [get_property [get_pins [$inst getName]/CLK] clocks]

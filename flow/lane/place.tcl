@@ -4,6 +4,7 @@
 
 source flow/common/kit.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source flow/lane/targets.tcl
 source tools/injector_hooks.tcl
 
@@ -13,6 +14,54 @@ source $platform/setRC.tcl
 
 # The fractional-drive cells have poor pin access on the kit's tracks
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Late fixes land where the data flow is densest in logic: the framer with
+# its CRC, the FIFO's transmit side and the encoder, and the input stage at
+# the read bus.  A trial placement, the same as the real one, finds where
+# those units go, and the groups are centred on them before the real
+# placement starts afresh.
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
+if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
+    error "spares: the trial placement changed the netlist"
+}
+
+set block [ord::get_db_block]
+set units {framer {} fifo_tx {} encoder {} input {}}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_framer.* $name]} {
+        dict lappend units framer $inst
+    } elseif {[string match u_encoder.* $name]} {
+        dict lappend units encoder $inst
+    } elseif {[string match u_in.* $name]} {
+        dict lappend units input $inst
+    } elseif {[string match u_fifo.* $name] && [$inst findITerm CLK] ne "NULL"} {
+        set clocks [get_property [get_pins $name/CLK] clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "tx_clk"} {
+            dict lappend units fifo_tx $inst
+        }
+    }
+}
+set groups {}
+foreach {unit count} {framer 2 fifo_tx 2 encoder 2 input 1} {
+    lassign [spare_centre [dict get $units $unit]] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set offset [expr {($index - ($count - 1) / 2.0) * $spare_row_span}]
+        lappend groups $unit$index [expr {$x + $offset}] $y
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+    }
+}
+place_spare_groups $groups
 
 # ------------------------------------------------------------------------------
 # Global placement

@@ -54,7 +54,7 @@ report_clock_latency -digits 1
 # Largest slew at a register clock pin, which sign-off holds to 60 ps at TT
 set worst 0.0
 set worst_pin ""
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     foreach edge {rise fall} {
         set slew [expr {[$pin slew $edge max] * 1e12}]
         if {$slew > $worst} {
