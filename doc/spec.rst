@@ -127,6 +127,67 @@ lanes' M5 straps.  The static IR-drop limit of 3% per rail is split as 2.0% at
 the top and 1.0% in a lane, because the drops of the two levels add, and 5 mW
 is counted for each SRAM.
 
+3.1 Spare Cells
+---------------
+
+Both levels carry groups of spare cells, so that a later functional change
+can be made in the metal layers alone.  A group is the same mix at both
+levels, chosen for the fixes that the data flow is likely to need, and is
+listed below.  The kit has no two-input multiplexer, so an AO22 with one of
+the group's inverters on its select stands for one.  All cells are RVT.
+
+==========================  =====  ==========================================================
+Cell                        Count  Use
+==========================  =====  ==========================================================
+INVx2                       4      polarity, the select of an AO22 multiplexer
+BUFx2, BUFx4                2, 2   drive, hold delay
+NAND2x1, NOR2x1             3, 3   enables, gating, small decodes
+AOI21x1, OAI21x1            2, 2   and-or terms of enables and next-state logic
+AOI22x1, OAI22x1            1, 1   wider terms
+AO22x1                      2      two-input multiplexer with an inverter
+XOR2x1                      2      CRC, disparity, tag and pointer compares
+SDFHx1                      2      a state bit or a pipeline stage, the level's own flop kind
+TIEHIx1, TIELOx1            1, 1   constants for a changed input
+TIELOx1 (tie of the group)  1      holds every input of the group low
+==========================  =====  ==========================================================
+
+A group holds 29 cells and 3.34 um2.  Every input, the flops' clock and scan
+pins included, is tied low by the group's own tie cell, and every output is
+left open, so a spare flop is on no clock net and in no scan chain.  The cells
+are placed FIRM before global placement and marked dont_touch, so that no
+repair, resize or removal moves or changes them.  They are named
+spare_GROUP_CELL_N, and the group's tie net spare_GROUP_low.
+
+The groups stand where late fixes are expected to land, as listed below.  The
+lane's units have no fixed place, so the lane's groups are centred on the
+registers of each unit as a trial placement, the same as the real one,
+leaves them.
+
+=====  ======================  ======  ==================================================================
+Level  Region                  Groups  Placement
+=====  ======================  ======  ==================================================================
+top    memory loop             8       row channel between the SRAM rows, one under each memory column
+top    read bus                6       evenly along the middle band above the lanes, 5 um under the
+                                       memories, which leaves the band's lower half to the lanes' clock
+top    load port               4       evenly along the north band, which also holds the write data
+                                       registers of every bank
+top    APB and timing inputs   2       west strip, at the APB ports and at the ttc ports
+lane   framer and CRC          2       on the framer's registers
+lane   FIFO transmit side      2       on the FIFO's tx_clk registers
+lane   encoder                 2       on the encoder's registers, by the PHY pins
+lane   input stage             1       on the input registers, by the read-bus pins
+=====  ======================  ======  ==================================================================
+
+The spare share of a level's standard-cell area, spares included, is held
+between 0.8 and 2.0%.  About 1% is usual for a block that expects a few
+metal-only fixes, and less would leave a whole region with one group.  The
+reach of the groups is the Manhattan distance from a register's centre to
+the centre of its nearest group, and the farthest register of a level must
+lie within 45 um in the lane and 120 um at the top.  45 um is a little more
+than the lane's width, and 120 um is under a third of the top's width, so a
+fix never needs a wire across a level.  Spare cells are counted apart from
+the function's cells in every figure, and never toward the planned size.
+
 4. Units and Pipeline
 =====================
 
@@ -818,6 +879,9 @@ top utilization                            46%              top cells and lane f
                                                             area free of SRAMs (section 10.4)
 top own-cell utilization                   reported         top cells over the area free of SRAMs        to be measured
 channels between lanes                     12 um            placed top                                   to be measured
+spare share                                0.8 to 2.0%      spare over standard-cell area, each level    to be measured
+spare reach                                45 um lane,      farthest register from its nearest group,    to be measured
+                                           120 um top       each level, routed layout
 header latency                             30 ns            testbench figure, word delay 0               to be measured
 header latency spread                      2.495 ns         testbench figures over all runs              to be measured
 payload per lane and crossing              512 bits         testbench figure, workload run               to be measured

@@ -113,7 +113,8 @@ check-cells:
 	    $(OPENROAD) scripts/check_cells.tcl > $(CELLS_BUILD)/check_cells.log 2>&1 || { verdict $(CELLS_BUILD)/check_cells.log; exit 1; }; \
 	verdict $(CELLS_BUILD)/check_cells.log
 
-# Every lane cell moved to SLVT and its logic named as hold buffers
+# Every lane cell moved to SLVT and its logic named as hold buffers, then a
+# lane without its spare groups
 check-cells-negative:
 	@mkdir -p $(CELLS_BUILD)
 	$(PYTHON) tests/cases/check_cells/bad_cells.py $(LANE_FINAL_DEF) $(CELLS_BUILD)/bad_lane.def \
@@ -125,6 +126,15 @@ check-cells-negative:
 	fi; \
 	expect_failure $(CELLS_BUILD)/negative.log check-cells-negative "^FAIL slvt_lane" && \
 	expect_failure $(CELLS_BUILD)/negative.log check-cells-negative "^FAIL hold_buffers_lane"
+	$(TARGETS_ENV) CASE_DEF=$(LANE_FINAL_DEF) CASE_OUT=$(CELLS_BUILD)/no_spares_lane.def \
+	    $(OPENROAD) tests/cases/spares/no_spares.tcl > $(CELLS_BUILD)/no_spares_case.log 2>&1
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(TARGETS_ENV) HOLD_PREFIX=$(HOLD_PREFIX) CELLS_LANE_DEF=$(CELLS_BUILD)/no_spares_lane.def CELLS_TOP_DEF=$(TOP_FINAL_DEF) \
+	    $(OPENROAD) scripts/check_cells.tcl > $(CELLS_BUILD)/negative_spares.log 2>&1; then \
+	  echo "check-cells-negative: the check passed a lane without spares"; exit 1; \
+	fi; \
+	expect_failure $(CELLS_BUILD)/negative_spares.log check-cells-negative "^FAIL spare_share_lane" && \
+	expect_failure $(CELLS_BUILD)/negative_spares.log check-cells-negative "^FAIL spare_reach_lane"
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain

@@ -3,6 +3,8 @@
 # ==============================================================================
 # Reads CELLS_LANE_DEF and CELLS_TOP_DEF in turn.  Hold buffers are the
 # buffers and delay cells whose instance name starts with HOLD_PREFIX.
+# Spare cells (spare_*) are counted apart and left out of every other
+# figure.
 
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/kit_lef.tcl
@@ -10,6 +12,8 @@ source [file dirname [info script]]/kit_lef.tcl
 set slvt_limit   35.0
 set hold_limit   10.0
 set lane_copies  8
+set spare_share  {0.8 2.0}
+set spare_reach  {lane 45.0 top 120.0}
 set hold_prefix  $::env(HOLD_PREFIX)
 set failed       0
 
@@ -38,6 +42,10 @@ proc count_level {def} {
     set count(hold)  0
     set count(hold_area) 0.0
     set count(hold_other) {}
+    set count(spares) 0
+    set count(spare_area) 0.0
+    set groups {}
+    set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
@@ -51,6 +59,18 @@ proc count_level {def} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        set box  [$inst getBBox]
+        set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        if {[regexp {^spare_([a-z_]+\d+)_} [$inst getName] -> group]} {
+            incr count(spares)
+            set count(spare_area) [expr {$count(spare_area) + $area}]
+            dict lappend groups $group [list $x $y]
+            continue
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers [list [$inst getName] $x $y]
+        }
         incr count(cells)
         set count(area) [expr {$count(area) + $area}]
         incr count(slvt) [string match *_ASAP7_75t_SL [$master getName]]
@@ -65,6 +85,39 @@ proc count_level {def} {
     if {$count(cells) == 0} {
         error "check_cells: $def holds no standard cells"
     }
+
+    # Farthest register from its nearest spare group, Manhattan, to the
+    # group's centre
+    set centres {}
+    dict for {group points} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    set count(groups) [llength $centres]
+    set count(reach) -1.0
+    set count(reach_from) ""
+    if {[llength $centres]} {
+        foreach register $registers {
+            lassign $register name x y
+            set nearest ""
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $count(reach)} {
+                set count(reach) $nearest
+                set count(reach_from) $name
+            }
+        }
+    }
+    set count(registers) [llength $registers]
     return [array get count]
 }
 
@@ -102,6 +155,29 @@ foreach level {lane top} {
         puts "     named $hold_prefix* but not a buffer or delay cell: [lrange $figures(hold_other) 0 4]"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Share of each level's standard-cell area, spares included, and the reach
+# of the groups: the farthest register from its nearest group.
+
+foreach level {lane top} {
+    upvar 0 $level figures
+    lassign $spare_share low high
+    set total [expr {$figures(area) + $figures(spare_area)}]
+    set share [expr {100.0 * $figures(spare_area) / $total}]
+    verdict "spare_share_$level" [expr {$figures(groups) > 0 && $share >= $low && $share <= $high}] \
+        [format "%.2f%%: %d spare cells in %d groups, %.1f um2 of %.1f um2 (band %.1f to %.1f%%)" \
+            $share $figures(spares) $figures(groups) $figures(spare_area) $total $low $high]
+    set limit [dict get $spare_reach $level]
+    verdict "spare_reach_$level" [expr {$figures(groups) > 0 && $figures(reach) <= $limit}] \
+        [format "%.1f um from %s to its nearest group, over %d registers (limit %.0f um)" \
+            $figures(reach) $figures(reach_from) $figures(registers) $limit]
+}
+
+puts [format "     function cells: lane %d (%.1f um2), top %d (%.1f um2); spare cells: lane %d, top %d" \
+    $lane(cells) $lane(area) $top(cells) $top(area) $lane(spares) $top(spares)]
 
 if {$failed} {
     puts "check_cells: $failed checks failed"

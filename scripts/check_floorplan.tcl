@@ -561,7 +561,8 @@ if {[info exists target(chain_tail)]} {
 set left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+        || [string match spare_* [$inst getName]]} {
         continue
     }
     set asynchronous [expr {[$master findMTerm SETN] ne "NULL" || [$master findMTerm RESETN] ne "NULL"}]
@@ -570,6 +571,157 @@ foreach inst [$block getInsts] {
     }
 }
 verdict unchained $left "[dict size $chained] flops in chains"
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Groups are counted by region from their names (spare_REGION<n>_*).  Each
+# must hold the whole mix of the flow's spare script, placed FIXED, with
+# every input on its own tie and every output open, and must lie in its
+# region: a band between the top's macros, or near the registers of a unit.
+
+if {[info exists target(spare_groups)]} {
+    source flow/common/spares.tcl
+
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([a-z_]+?)(\d+)_} [$inst getName] -> region index]} {
+            dict lappend groups $region$index $inst
+        }
+    }
+
+    # Count by region
+    set count_faults {}
+    set counts {}
+    dict for {region expected} $target(spare_groups) {
+        set found [llength [lsearch -all -regexp [dict keys $groups] "^${region}\\d+$"]]
+        lappend counts "$region $found"
+        if {$found != $expected} {
+            lappend count_faults "$region holds $found groups, $expected expected"
+        }
+    }
+    foreach name [dict keys $groups] {
+        regexp {^([a-z_]+?)\d+$} $name -> region
+        if {![dict exists $target(spare_groups) $region]} {
+            lappend count_faults "$name is in no region"
+        }
+    }
+    verdict spare_groups $count_faults "[dict size $groups] groups: [join $counts {, }]"
+
+    # Whole mix, fixed, tied and open
+    set mix {TIELOx1 1}
+    foreach {cell count} $spare_mix {
+        dict incr mix $cell $count
+    }
+    set cell_faults {}
+    dict for {name insts} $groups {
+        set held {}
+        foreach inst $insts {
+            set master [$inst getMaster]
+            regexp {^(.*)_ASAP7_75t_} [$master getName] -> cell
+            dict incr held $cell
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend cell_faults "[$inst getName] [$inst getPlacementStatus]"
+            }
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "INPUT"} {
+                    if {$net eq "NULL" || [$net getName] ne "spare_${name}_low"} {
+                        lappend cell_faults "[$inst getName]/[$mterm getName] not on spare_${name}_low"
+                    }
+                } elseif {$net ne "NULL" && [$net getName] ne "spare_${name}_low"} {
+                    lappend cell_faults "[$inst getName]/[$mterm getName] drives [$net getName]"
+                }
+            }
+        }
+        foreach cell [lsort -unique [concat [dict keys $mix] [dict keys $held]]] {
+            set want [expr {[dict exists $mix $cell] ? [dict get $mix $cell] : 0}]
+            set have [expr {[dict exists $held $cell] ? [dict get $held $cell] : 0}]
+            if {$want != $have} {
+                lappend cell_faults "$name holds $have $cell, $want expected"
+            }
+        }
+    }
+    verdict spare_cells $cell_faults "[llength [concat {*}[dict values $groups]]] cells"
+
+    # Region of each group
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macro_boxes [[$inst getMaster] getName] [$inst getBBox]
+        }
+    }
+    proc band {macro_boxes master edge} {
+        lmap box [dict get $macro_boxes $master] { $box $edge }
+    }
+    set region_faults {}
+    dict for {name insts} $groups {
+        regexp {^([a-z_]+?)\d+$} $name -> region
+        if {![dict exists $target(spare_area) $region]} {
+            continue
+        }
+        set xs [lmap inst $insts { expr {[[$inst getBBox] xMin] / double($micron)} }]
+        set ys [lmap inst $insts { expr {[[$inst getBBox] yMin] / double($micron)} }]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set area [dict get $target(spare_area) $region]
+        switch [lindex $area 0] {
+            between_rows {
+                set edges [lsort -integer -unique [concat [band $macro_boxes [lindex $area 1] yMin] \
+                                                          [band $macro_boxes [lindex $area 1] yMax]]]
+                set inside [expr {$y * $micron > [lindex $edges 1] && $y * $micron < [lindex $edges 2]}]
+            }
+            between {
+                set low  [tcl::mathfunc::max {*}[band $macro_boxes [lindex $area 1] yMax]]
+                set high [tcl::mathfunc::min {*}[band $macro_boxes [lindex $area 2] yMin]]
+                set inside [expr {$y * $micron > $low && $y * $micron < $high}]
+            }
+            above {
+                set inside [expr {$y * $micron > [tcl::mathfunc::max {*}[band $macro_boxes [lindex $area 1] yMax]]}]
+            }
+            west_of {
+                set inside [expr {$x * $micron < [tcl::mathfunc::min {*}[band $macro_boxes [lindex $area 1] xMin]]}]
+            }
+            near {
+                lassign $area kind pattern clock radius
+                set sum_x 0.0
+                set sum_y 0.0
+                set members 0
+                foreach inst [$block getInsts] {
+                    if {![string match $pattern [$inst getName]] || [string match spare_* [$inst getName]]} {
+                        continue
+                    }
+                    if {$clock ne ""} {
+                        set pin [get_pins -quiet [$inst getName]/CLK]
+                        if {$pin eq "" || [lsearch [lmap c [get_property $pin clocks] { get_name $c }] $clock] < 0} {
+                            continue
+                        }
+                    }
+                    set box [$inst getBBox]
+                    set sum_x [expr {$sum_x + [$box xMin] / double($micron)}]
+                    set sum_y [expr {$sum_y + [$box yMin] / double($micron)}]
+                    incr members
+                }
+                set inside 0
+                if {$members} {
+                    set distance [expr {abs($x - $sum_x / $members) + abs($y - $sum_y / $members)}]
+                    set inside [expr {$distance <= $radius}]
+                }
+            }
+            default {
+                error "check_floorplan: unknown spare area [lindex $area 0]"
+            }
+        }
+        if {!$inside} {
+            lappend region_faults [format "%s at (%.1f, %.1f) outside %s" $name $x $y $area]
+        }
+    }
+    verdict spare_regions $region_faults "every group in its region"
+}
 
 if {$failed} {
     puts "check_floorplan: $failed checks failed"

@@ -46,3 +46,13 @@ set target(first_stage) {*stage1_q*}
 # The early-clocked loop registers close chain 2, but for one ordinary flop
 # that drives the scan output at the mean clock arrival
 set target(chain_tail) {scan_in[2] u_slot_sched?u_loop?* 1}
+
+# Spare groups by region, and where each region lies against the macros
+set target(spare_groups) {loop 8 readbus 6 load 4 apb 1 ttc 1}
+set target(spare_area) {
+    loop    {between_rows fakeram7_256x256}
+    readbus {between lane fakeram7_256x256}
+    load    {above fakeram7_256x256}
+    apb     {west_of fakeram7_256x256}
+    ttc     {west_of fakeram7_256x256}
+}
