@@ -195,7 +195,9 @@ for {set index 0} {$index < 4} {incr index} {
     set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * (2 * $index + 1) / 8}]
     lappend groups load$index [um $x] [um $load_y]
 }
-set west_x [expr {[$core xMin] + [ord::microns_to_dbu 6.0]}]
+# The west groups stand 16 um in from the edge, clear of the clock ports'
+# buffers and muxes at the edge.
+set west_x [expr {[$core xMin] + [ord::microns_to_dbu 16.0]}]
 lappend groups apb0 [um $west_x] [um [lindex [pin_centre $block apb_*] 2]]
 lappend groups ttc0 [um $west_x] [um [lindex [pin_centre $block ttc_*] 2]]
 place_spare_groups $groups

@@ -47,9 +47,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The rows along the north and south edges hold the port buffers and the
+# entry of each clock, so a group keeps 10 um off either edge.
+set edge_keepout 10.0
+set core [$block getCoreArea]
+set low  [expr {[ord::dbu_to_microns [$core yMin]] + $edge_keepout}]
+set high [expr {[ord::dbu_to_microns [$core yMax]] - $edge_keepout}]
 set groups {}
 foreach {unit count} {framer 2 fifo_tx 2 encoder 2 input 1} {
     lassign [spare_centre [dict get $units $unit]] x y
+    set y [expr {min(max($y, $low), $high)}]
     for {set index 0} {$index < $count} {incr index} {
         set offset [expr {($index - ($count - 1) / 2.0) * $spare_row_span}]
         lappend groups $unit$index [expr {$x + $offset}] $y
