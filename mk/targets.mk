@@ -13,7 +13,8 @@ include tools/xcheck.mk
         check-clocks check-clocks-negative offset-table offset-table-negative \
         offset-table-update offset-table-committed-negative \
         check-cells check-cells-negative \
-        flat-timing flat-timing-negative scan-shift scan-shift-negative \
+        flat-timing flat-timing-negative flat-timing-unclocked-negative \
+        scan-shift scan-shift-negative \
         xcheck xcheck-negative placed-netlists
 
 TARGETS_BUILD   := $(BUILD)/targets
@@ -85,7 +86,7 @@ signoff-scripts:
 
 signoff-scripts-negative: check-cells-negative scan-shift-negative xcheck-negative \
                           check-clocks-negative offset-table-negative offset-table-committed-negative \
-                          flat-timing-negative
+                          flat-timing-negative flat-timing-unclocked-negative
 
 # ------------------------------------------------------------------------------
 # Netlists of the placed databases
@@ -341,3 +342,24 @@ flat-timing-negative:
 	fi; \
 	expect_failure $(FLAT_BUILD)/negative.log flat-timing-negative "^FAIL setup +core_clk" && \
 	expect_failure $(FLAT_BUILD)/negative/setup_core_clk.rpt flat-timing-negative "delay_pin_0"
+
+# Three registers of each level off their clock (pin left open, tied low,
+# gated by a constant), and a spare flop added at each level.  The top's
+# three are taken from u_lane_bus, whose names begin like those of the lane
+# instances.
+UNCLOCKED_CHECK = $(FLAT_BUILD)/unclocked.log
+
+flat-timing-unclocked-negative:
+	@mkdir -p $(FLAT_BUILD)/unclocked
+	$(PYTHON) tests/cases/flat_timing/unclock_registers.py $(TOP_FINAL_V) $(FLAT_BUILD)/unclocked/injector.v '^\\u_lane_bus\.'
+	$(PYTHON) tests/cases/flat_timing/unclock_registers.py $(LANE_FINAL_V) $(FLAT_BUILD)/unclocked/lane.v '^\\u_in\.'
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(call flat_env,SS,func,$(FLAT_BUILD)/unclocked/injector.v,$(FLAT_BUILD)/unclocked/lane.v) \
+	    TIMING_REPORTS=$(FLAT_BUILD)/unclocked $(STA) scripts/flat_timing.tcl > $(UNCLOCKED_CHECK) 2>&1; then \
+	  echo "flat-timing-unclocked-negative: the check passed registers without a clock"; exit 1; \
+	fi; \
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^FAIL clocked +top +[0-9]+/[0-9]+ +3$$" && \
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^FAIL clocked +lane +[0-9]+/[0-9]+ +24$$" && \
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane_bus\." && \
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane[0-7]/u_in\." && \
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     rule +spare_cells +1 top and 8 lane "
