@@ -85,7 +85,7 @@ proc clock_pins {clock {level ""}} {
         if {$name in $memories} {
             continue
         }
-        if {$level eq "top" && [string match u_lane* $name]} {
+        if {$level eq "top" && [regexp {^u_lane[0-9]+/} $name]} {
             continue
         }
         if {$level ne "" && $level ne "top" && ![string match $level/* $name]} {
