@@ -173,30 +173,55 @@ injector-finish: injector-eco
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# A Liberty model and SPEF for each corner, each in a session of its own,
-# then the abstract, netlist and both modes' constraints.  The models are
-# timed without the inputs' driving cell.
+# A Liberty model and SPEF for each corner, then the abstract, netlist and
+# both modes' constraints.  Each corner's model is written twice, once in
+# each mode and each in a session of its own, from the mode's constraints
+# without the inputs' driving cell.  The shift model's arcs of scan_clk are
+# then merged into the functional model.
 
-INJECTOR_HANDOFF := $(INJECTOR_BUILD)/views
+.PHONY: injector-models
 
-$(INJECTOR_BUILD)/model_func.sdc: constraints/injector_func.sdc
+INJECTOR_HANDOFF      := $(INJECTOR_BUILD)/views
+INJECTOR_MODELS       := $(INJECTOR_BUILD)/model
+
+$(INJECTOR_BUILD)/model_%.sdc: constraints/injector_%.sdc
 	@mkdir -p $(INJECTOR_BUILD)
 	sed '/^set_driving_cell/d' $< > $@
 
 INJECTOR_MODEL_INPUTS := $(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_LANE_VIEWS)/lane_TT.lib \
-                         $(INJECTOR_BUILD)/model_func.sdc flow/common/extract.tcl flow/common/generated.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+                         flow/common/extract.tcl flow/common/generated.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
                          flow/injector/model.tcl
-INJECTOR_MODEL_ENV    := env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) \
-                         INJECTOR_MODEL_SDC=$(INJECTOR_BUILD)/model_func.sdc
+INJECTOR_MODEL_ENV    := env INJECTOR_BUILD=$(INJECTOR_BUILD)
+INJECTOR_MODEL_NOTE   := make injector-views (flow/injector/model.tcl, scripts/merge_liberty.py)
 
-injector-views: injector-finish $(INJECTOR_BUILD)/model_func.sdc
+# $(call injector_models,CORNER)
+# The shift session reads the functional session's SPEF, so it runs second.
+define injector_models
+	$(call injector_stage,model_$(1),$(INJECTOR_MODEL_INPUTS) $(INJECTOR_BUILD)/model_func.sdc,\
+	    $(INJECTOR_MODELS)/func/injector_$(1).lib,\
+	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=$(1) INJECTOR_MODEL_SDC=$(INJECTOR_BUILD)/model_func.sdc \
+	    INJECTOR_MODEL_PARASITICS=extract INJECTOR_MODEL_SPEF=$(INJECTOR_HANDOFF)/injector_$(1).spef \
+	    INJECTOR_MODEL_LIB=$(INJECTOR_MODELS)/func/injector_$(1).lib $(PNR) flow/injector/model.tcl)
+	$(call injector_stage,model_shift_$(1),$(INJECTOR_MODEL_INPUTS) $(INJECTOR_BUILD)/model_shift.sdc,\
+	    $(INJECTOR_MODELS)/shift/injector_$(1).lib,\
+	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=$(1) INJECTOR_MODEL_SDC=$(INJECTOR_BUILD)/model_shift.sdc \
+	    INJECTOR_MODEL_PARASITICS=read INJECTOR_MODEL_SPEF=$(INJECTOR_HANDOFF)/injector_$(1).spef \
+	    INJECTOR_MODEL_LIB=$(INJECTOR_MODELS)/shift/injector_$(1).lib $(PNR) flow/injector/model.tcl)
+	$(call injector_stage,model_merge_$(1),$(INJECTOR_MODELS)/func/injector_$(1).lib \
+	        $(INJECTOR_MODELS)/shift/injector_$(1).lib scripts/merge_liberty.py,\
+	    $(INJECTOR_HANDOFF)/injector_$(1).lib,\
+	    $(PYTHON) scripts/merge_liberty.py $(INJECTOR_MODELS)/func/injector_$(1).lib \
+	    $(INJECTOR_MODELS)/shift/injector_$(1).lib $(INJECTOR_HANDOFF)/injector_$(1).lib \
+	    --generator "$(INJECTOR_MODEL_NOTE)")
+endef
+
+injector-models: injector-finish $(INJECTOR_BUILD)/model_func.sdc $(INJECTOR_BUILD)/model_shift.sdc
 	@mkdir -p $(INJECTOR_HANDOFF)
-	$(call injector_stage,model_SS,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_SS.lib,\
-	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=SS $(PNR) flow/injector/model.tcl)
-	$(call injector_stage,model_TT,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_TT.lib,\
-	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=TT $(PNR) flow/injector/model.tcl)
-	$(call injector_stage,model_FF,$(INJECTOR_MODEL_INPUTS),$(INJECTOR_HANDOFF)/injector_FF.lib,\
-	    $(INJECTOR_MODEL_ENV) SESSION_CORNERS=FF $(PNR) flow/injector/model.tcl)
+	$(call injector_models,SS)
+	$(call injector_models,TT)
+	$(call injector_models,FF)
+
+injector-views: injector-models
 	$(call injector_stage,handoff,$(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) flow/common/generated.tcl flow/injector/handoff.tcl,\
 	    $(INJECTOR_HANDOFF)/injector.lef,\
 	    env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) $(PNR) flow/injector/handoff.tcl)
