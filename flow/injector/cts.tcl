@@ -135,13 +135,16 @@ foreach lane $lane_insts {
 # Clock trees
 # ------------------------------------------------------------------------------
 # Fast buffers keep each level near 30 ps; the clock gates of the load port
-# are copied next to their registers.
+# are copied next to their registers.  The tree may spread its registers by
+# 35 ps: at 25 ps the builder balanced the far corners with more levels,
+# and on one placement the registers came 37 ps later.  The lanes lead by
+# 70 ps, so 35 ps keeps the skew inside its 100 ps limit.
 
 set clock_root    BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 25 -clone_clock_gates
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 35 -clone_clock_gates
 
 # The builder buffers each port's short net into its clock mux with two
 # levels, which only adds delay ahead of the whole tree, so one buffer
