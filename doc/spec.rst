@@ -161,7 +161,10 @@ spare_GROUP_CELL_N, and the group's tie net spare_GROUP_low.
 The groups stand where late fixes are expected to land, as listed below.  The
 lane's units have no fixed place, so the lane's groups are centred on the
 registers of each unit as a trial placement, the same as the real one,
-leaves them.
+leaves them, and each must lie within 20 um of those registers on the
+final placement.  Groups keep 10 um off a lane's north and south edges and
+16 um in from the top's west edge, because those rows hold the port buffers
+and the clock entries.
 
 =====  ======================  ======  ==================================================================
 Level  Region                  Groups  Placement
@@ -171,10 +174,10 @@ top    read bus                6       evenly along the middle band above the la
                                        memories, which leaves the band's lower half to the lanes' clock
 top    load port               4       evenly along the north band, which also holds the write data
                                        registers of every bank
-top    APB and timing inputs   2       west strip, at the APB ports and at the ttc ports
+top    APB and timing inputs   2       west strip, level with the APB ports and with the ttc ports
 lane   framer and CRC          2       on the framer's registers
 lane   FIFO transmit side      2       on the FIFO's tx_clk registers
-lane   encoder                 2       on the encoder's registers, by the PHY pins
+lane   encoder                 2       over the encoder's registers, by the PHY pins
 lane   input stage             1       on the input registers, by the read-bus pins
 =====  ======================  ======  ==================================================================
 
