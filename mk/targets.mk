@@ -77,16 +77,28 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts $(LANE_VIEW_VARS) || touch $(TARGETS_BUILD)/signoff.failed
 	@test ! -f $(TARGETS_BUILD)/signoff.failed || { echo "signoff: a step failed"; exit 1; }
 
+# The model checks read the top's hand-off models and the models of each
+# mode that the flow left beside them.
+FINAL_MODELS := TOP_MODEL_VIEWS=$(BUILD)/injector/views TOP_MODEL_REFERENCE=$(BUILD)/injector/model/func \
+                TOP_MODEL_SHIFT=$(BUILD)/injector/model/shift
+
 signoff-scripts:
 	@status=0; \
-	for check in check-cells scan-shift xcheck check-clocks offset-table flat-timing; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff-scripts: $$check failed"; status=1; }; \
+	for check in check-cells scan-shift xcheck check-clocks offset-table flat-timing \
+	             model-shift-check model-arcs-compare; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-scripts-negative: check-cells-negative scan-shift-negative xcheck-negative \
-                          check-clocks-negative offset-table-negative offset-table-committed-negative \
-                          flat-timing-negative flat-timing-unclocked-negative
+signoff-scripts-negative:
+	@status=0; \
+	for check in check-cells-negative scan-shift-negative xcheck-negative \
+	             check-clocks-negative offset-table-negative offset-table-committed-negative \
+	             flat-timing-negative flat-timing-unclocked-negative \
+	             model-shift-check-negative model-arcs-compare-negative model-merge-negative; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts-negative: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Netlists of the placed databases
