@@ -1,53 +1,53 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-injector-place-1a,injector,place,-78.4,-153.9,,,,3472.5,19472,8e96bb8
-injector-place-1b,injector,place,77.9,0.0,,,,3668.8,22467,8e96bb8
-injector-place-1c,injector,place,-57.8,-207.9,,,,3701.5,22962,8e96bb8
-injector-place-1d,injector,place,108.7,0.0,,0,,3689.6,22652,8e96bb8
-injector-place-1e,injector,place,50.7,0.0,,0,,3818.7,24121,8e96bb8
-lane-place-1a,lane,place,123.8,0.0,,,,1985.2,9592,8e96bb8
-lane-place-1b,lane,place,106.0,0.0,,,,2197.5,10748,8e96bb8
-lane-place-2,lane,place,104.5,0.0,,,,2200.6,10752,6ad6480
-injector-place-2a,injector,place,8.7,0.0,,,,5724.0,38008,b8f9368
-injector-place-2b,injector,place,-62.8,-80.3,,,,5752.2,37882,b8f9368
-injector-place-2c,injector,place,69.8,0.0,,,,6119.8,40765,b8f9368
-injector-place-2d,injector,place,55.5,0.0,,,,5762.8,37094,b8f9368
-injector-place-2e,injector,place,80.4,0.0,,,,5480.7,36723,b8f9368
-injector-place-2f,injector,place,57.3,0.0,,,,5253.1,37228,b8f9368
-injector-place-2g,injector,place,65.8,0.0,,,,5252.9,37235,b8f9368
-injector-place-2h,injector,place,-93.3,-1212.8,,,,4944.3,33666,7c3e263
-injector-place-2i,injector,place,43.3,0.0,,,,5775.4,39454,7c3e263
-injector-cts-1,injector,cts,12.7,0.0,8.6,,,6173.7,43948,1ac6708
-injector-groute-1,injector,groute,6.6,0.0,8.8,2,,,,1ac6708
-injector-route-1,injector,route,14.0,0.0,1.5,2,0,6474.0,45771,1ac6708
-lane-route-1a,lane,cts,71.3,0.0,10.0,,,2265.7,11306,752907c
-lane-route-1a,lane,route,81.2,0.0,-1.8,0,0,2291.6,11614,752907c
-lane-route-1b,lane,cts,70.0,0.0,10.0,,,2292.2,11624,752907c
-lane-route-1b,lane,route,80.4,0.0,6.2,0,0,2313.4,11893,752907c
-lane-signoff-1,lane,signoff,80.4,0.0,6.2,0,0,2286.5,11893,d6a29a8
-injector-signoff-3,injector,signoff,14.0,0.0,1.5,0,0,6043.2,45771,e87ff49
-lane-route-2,lane,cts,88.2,0.0,10.0,,,2271.4,11463,d98d04d
-lane-route-2,lane,route,95.9,0.0,9.5,,0,,,d98d04d
-lane-signoff-2,lane,signoff,97.9,0.0,3.0,0,0,2266.4,11698,102ad41
-injector-route-2c,injector,cts,29.3,0.0,9.7,,,,,bd031b4
-injector-route-2d,injector,cts,38.6,0.0,6.0,,,,,bd031b4
-injector-route-2e,injector,groute,,,,,,,,bd031b4
-injector-route-2g,injector,groute,-0.7,-0.7,9.1,,,,,bd031b4
-injector-route-2g,injector,route,,,,,163,,,bd031b4
-injector-route-2h,injector,route,66.1,0.0,10.5,,0,,,6e782e0
-injector-route-2,injector,route,53.7,0.0,4.9,,0,,,102ad41
-injector-signoff-4,injector,signoff,59.5,0.0,2.6,0,0,6134.2,46845,102ad41
-injector-route-2j,injector,route,61.6,0.0,10.8,,0,,,102ad41
-lane-route-3a,lane,route,97.3,0.0,4.8,,0,,,d0a9e8d
-lane-route-3,lane,route,100.0,0.0,4.6,,0,,,307c333
-lane-signoff-3,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,307c333
-injector-route-3a,injector,route,102.7,0.0,3.6,,0,,,d0a9e8d
-injector-route-3b,injector,route,,,,,200,,,d0a9e8d
-injector-route-3d,injector,groute,87.4,0.0,13.6,0,,,,d0a9e8d
-injector-route-3e,injector,route,90.6,0.0,4.6,,0,,,d0a9e8d
-injector-route-3f,injector,route,67.4,0.0,8.3,,0,,,d0a9e8d
-injector-route-3,injector,route,87.6,0.0,4.8,,0,,,307c333
-injector-signoff-5,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,307c333
-lane-signoff-4,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,bb1d83a
-injector-signoff-6,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,bb1d83a
-lane-release-1,lane,release,100.3,0.0,3.5,0,0,2302.6,12167,bb1d83a
-injector-release-1,injector,release,87.5,0.0,7.9,0,0,5971.9,45385,bb1d83a
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,spare_cells,spare_area_um2,commit
+injector-place-1a,injector,place,-78.4,-153.9,,,,3472.5,19472,,,8e96bb8
+injector-place-1b,injector,place,77.9,0.0,,,,3668.8,22467,,,8e96bb8
+injector-place-1c,injector,place,-57.8,-207.9,,,,3701.5,22962,,,8e96bb8
+injector-place-1d,injector,place,108.7,0.0,,0,,3689.6,22652,,,8e96bb8
+injector-place-1e,injector,place,50.7,0.0,,0,,3818.7,24121,,,8e96bb8
+lane-place-1a,lane,place,123.8,0.0,,,,1985.2,9592,,,8e96bb8
+lane-place-1b,lane,place,106.0,0.0,,,,2197.5,10748,,,8e96bb8
+lane-place-2,lane,place,104.5,0.0,,,,2200.6,10752,,,6ad6480
+injector-place-2a,injector,place,8.7,0.0,,,,5724.0,38008,,,b8f9368
+injector-place-2b,injector,place,-62.8,-80.3,,,,5752.2,37882,,,b8f9368
+injector-place-2c,injector,place,69.8,0.0,,,,6119.8,40765,,,b8f9368
+injector-place-2d,injector,place,55.5,0.0,,,,5762.8,37094,,,b8f9368
+injector-place-2e,injector,place,80.4,0.0,,,,5480.7,36723,,,b8f9368
+injector-place-2f,injector,place,57.3,0.0,,,,5253.1,37228,,,b8f9368
+injector-place-2g,injector,place,65.8,0.0,,,,5252.9,37235,,,b8f9368
+injector-place-2h,injector,place,-93.3,-1212.8,,,,4944.3,33666,,,7c3e263
+injector-place-2i,injector,place,43.3,0.0,,,,5775.4,39454,,,7c3e263
+injector-cts-1,injector,cts,12.7,0.0,8.6,,,6173.7,43948,,,1ac6708
+injector-groute-1,injector,groute,6.6,0.0,8.8,2,,,,,,1ac6708
+injector-route-1,injector,route,14.0,0.0,1.5,2,0,6474.0,45771,,,1ac6708
+lane-route-1a,lane,cts,71.3,0.0,10.0,,,2265.7,11306,,,752907c
+lane-route-1a,lane,route,81.2,0.0,-1.8,0,0,2291.6,11614,,,752907c
+lane-route-1b,lane,cts,70.0,0.0,10.0,,,2292.2,11624,,,752907c
+lane-route-1b,lane,route,80.4,0.0,6.2,0,0,2313.4,11893,,,752907c
+lane-signoff-1,lane,signoff,80.4,0.0,6.2,0,0,2286.5,11893,,,d6a29a8
+injector-signoff-3,injector,signoff,14.0,0.0,1.5,0,0,6043.2,45771,,,e87ff49
+lane-route-2,lane,cts,88.2,0.0,10.0,,,2271.4,11463,,,d98d04d
+lane-route-2,lane,route,95.9,0.0,9.5,,0,,,,,d98d04d
+lane-signoff-2,lane,signoff,97.9,0.0,3.0,0,0,2266.4,11698,,,102ad41
+injector-route-2c,injector,cts,29.3,0.0,9.7,,,,,,,bd031b4
+injector-route-2d,injector,cts,38.6,0.0,6.0,,,,,,,bd031b4
+injector-route-2e,injector,groute,,,,,,,,,,bd031b4
+injector-route-2g,injector,groute,-0.7,-0.7,9.1,,,,,,,bd031b4
+injector-route-2g,injector,route,,,,,163,,,,,bd031b4
+injector-route-2h,injector,route,66.1,0.0,10.5,,0,,,,,6e782e0
+injector-route-2,injector,route,53.7,0.0,4.9,,0,,,,,102ad41
+injector-signoff-4,injector,signoff,59.5,0.0,2.6,0,0,6134.2,46845,,,102ad41
+injector-route-2j,injector,route,61.6,0.0,10.8,,0,,,,,102ad41
+lane-route-3a,lane,route,97.3,0.0,4.8,,0,,,,,d0a9e8d
+lane-route-3,lane,route,100.0,0.0,4.6,,0,,,,,307c333
+lane-signoff-3,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,,,307c333
+injector-route-3a,injector,route,102.7,0.0,3.6,,0,,,,,d0a9e8d
+injector-route-3b,injector,route,,,,,200,,,,,d0a9e8d
+injector-route-3d,injector,groute,87.4,0.0,13.6,0,,,,,,d0a9e8d
+injector-route-3e,injector,route,90.6,0.0,4.6,,0,,,,,d0a9e8d
+injector-route-3f,injector,route,67.4,0.0,8.3,,0,,,,,d0a9e8d
+injector-route-3,injector,route,87.6,0.0,4.8,,0,,,,,307c333
+injector-signoff-5,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,,,307c333
+lane-signoff-4,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,,,bb1d83a
+injector-signoff-6,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,,,bb1d83a
+lane-release-1,lane,release,100.3,0.0,3.5,0,0,2302.6,12167,,,bb1d83a
+injector-release-1,injector,release,87.5,0.0,7.9,0,0,5971.9,45385,,,bb1d83a
