@@ -186,9 +186,11 @@ between 0.8 and 2.0%.  About 1% is usual for a block that expects a few
 metal-only fixes, and less would leave a whole region with one group.  The
 reach of the groups is the Manhattan distance from a register's centre to
 the centre of its nearest group, and the farthest register of a level must
-lie within 45 um in the lane and 120 um at the top.  45 um is a little more
-than the lane's width, and 120 um is under a third of the top's width, so a
-fix never needs a wire across a level.  Spare cells are counted apart from
+lie within 45 um in the lane and 150 um at the top.  45 um is a little more
+than the lane's width, and 150 um is under two fifths of the top's width, so
+a fix never needs a wire across a level.  The top's bands each hold groups,
+and the limit leaves room for the few registers that placement puts in the
+channels between the lanes, which are reached from the read-bus band.  Spare cells are counted apart from
 the function's cells in every figure, and never toward the planned size.
 
 4. Units and Pipeline
@@ -884,7 +886,7 @@ top own-cell utilization                   reported         top cells over the a
 channels between lanes                     12 um            placed top                                   to be measured
 spare share                                0.8 to 2.0%      spare over standard-cell area, each level    to be measured
 spare reach                                45 um lane,      farthest register from its nearest group,    to be measured
-                                           120 um top       each level, routed layout
+                                           150 um top       each level, routed layout
 header latency                             30 ns            testbench figure, word delay 0               to be measured
 header latency spread                      2.495 ns         testbench figures over all runs              to be measured
 payload per lane and crossing              512 bits         testbench figure, workload run               to be measured

@@ -13,7 +13,7 @@ set slvt_limit   35.0
 set hold_limit   10.0
 set lane_copies  8
 set spare_share  {0.8 2.0}
-set spare_reach  {lane 45.0 top 120.0}
+set spare_reach  {lane 45.0 top 150.0}
 set hold_prefix  $::env(HOLD_PREFIX)
 set failed       0
 
