@@ -84,7 +84,7 @@ FINAL_MODELS := TOP_MODEL_VIEWS=$(BUILD)/injector/views TOP_MODEL_REFERENCE=$(BU
 
 signoff-scripts:
 	@status=0; \
-	for check in check-cells scan-shift xcheck check-clocks offset-table flat-timing \
+	for check in check-cells scan-shift shift-exit xcheck check-clocks offset-table flat-timing \
 	             model-shift-check model-arcs-compare; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts: $$check failed"; status=1; }; \
 	done; \
@@ -92,7 +92,7 @@ signoff-scripts:
 
 signoff-scripts-negative:
 	@status=0; \
-	for check in check-cells-negative scan-shift-negative xcheck-negative \
+	for check in check-cells-negative scan-shift-negative shift-exit-negative xcheck-negative \
 	             check-clocks-negative offset-table-negative offset-table-committed-negative \
 	             flat-timing-negative flat-timing-unclocked-negative \
 	             model-shift-check-negative model-arcs-compare-negative model-merge-negative; do \

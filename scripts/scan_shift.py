@@ -170,7 +170,8 @@ class Graph:
             for pin, bits in pins.items():
                 for offset, bit in enumerate(bits):
                     self.loads.setdefault(bit, []).append((cell, name, pin, len(bits) - 1 - offset, pins))
-            if SCAN_FLOP.match(cell):
+            # Spare flops are tied off and in no chain by design
+            if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith("spare_"):
                 self.flops.add(name)
         for left, right in module.assigns:
             self.loads.setdefault(right, []).append(("assign", left, "A", 0, {"Y": [left]}))
