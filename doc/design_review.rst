@@ -169,14 +169,19 @@ as stated in the row.
 |     |          | end 2 ps after the registers, and the offset |                                        |                       |
 |     |          | gives little hold relief.                    |                                        |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
-| K2  | moderate | Leaving shift mode is not defined. With      | *sunlight-inj Specification*, section  | Specification rule    |
-|     |          | core_rst_n held low, a chip-enable register  | 11, gives the entry and exit sequence: | only. No testbench    |
-|     |          | left at 1 by the last shift clears only at   | clocks stopped low while test_mode     | run enters or leaves  |
-|     |          | the next core_clk edge, where the SRAM,      | changes, resets asserted, scan_en      | shift mode.           |
-|     |          | clocked early, writes one scan word. A       | changing only in shift mode, the       |                       |
-|     |          | test_mode change while a clock is high cuts  | functional clocks run for RESET_MIN    |                       |
-|     |          | a pulse, since the muxes have no glitch      | before release, and the playback       |                       |
-|     |          | protection.                                  | window reloaded after shift mode.      |                       |
+| K2  | moderate | Leaving shift mode is not defined. With      | *sunlight-inj Specification*, section  | The netlist run       |
+|     |          | core_rst_n held low, a chip-enable register  | 11, gives the entry and exit sequence: | through shift mode    |
+|     |          | left at 1 by the last shift clears only at   | clocks stopped low while test_mode     | (make shift-exit, in  |
+|     |          | the next core_clk edge, where the SRAM,      | changes, resets asserted, scan_en      | make signoff): entry  |
+|     |          | clocked early, writes one scan word. A       | changing only in shift mode, the       | in mid-playback, all  |
+|     |          | test_mode change while a clock is high cuts  | functional clocks run for RESET_MIN    | 36 chains shifted,    |
+|     |          | a pulse, since the muxes have no glitch      | before release, and the playback       | exit, reset values,   |
+|     |          | protection.                                  | window reloaded after shift mode.      | ports refusing in     |
+|     |          |                                              |                                        | reset, every PHY word |
+|     |          |                                              |                                        | after the reload.     |
+|     |          |                                              |                                        | Zero-delay, so pulse  |
+|     |          |                                              |                                        | cuts at the muxes are |
+|     |          |                                              |                                        | not simulated.        |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 | K3  | minor    | The plan puts the ordinary registers at      | The lane branch's reach and the        | The clock check and   |
 |     |          | about 300 ps and the lanes' registers at     | register aim that follows from it are  | offset table of make  |
