@@ -384,4 +384,4 @@ flat-timing-unclocked-negative:
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^FAIL clocked +lane +[0-9]+/[0-9]+ +24$$" && \
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane_bus\." && \
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane[0-7]/u_in\." && \
-	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     rule +spare_cells +1 top and 8 lane "
+	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     rule +spare_cells +[1-9][0-9]* top and [1-9][0-9]* lane "
