@@ -51,3 +51,15 @@ lane-signoff-4,lane,signoff,100.3,0.0,3.5,0,0,2302.6,12167,,,bb1d83a
 injector-signoff-6,injector,signoff,87.5,0.0,7.9,0,0,5971.9,45385,,,bb1d83a
 lane-release-1,lane,release,100.3,0.0,3.5,0,0,2302.6,12167,,,bb1d83a
 injector-release-1,injector,release,87.5,0.0,7.9,0,0,5971.9,45385,,,bb1d83a
+lane-route-4a,lane,route,93.3,0.0,8.3,,0,,,203,23.4,6d25098
+lane-route-4b,lane,route,90.0,0.0,7.8,,0,,,203,23.4,6d25098
+lane-route-4c,lane,route,86.4,0.0,8.8,,0,,,203,23.4,6d25098
+lane-route-4,lane,route,91.0,0.0,8.4,,0,,,203,23.4,f421dc1
+injector-route-4a,injector,route,52.4,0.0,3.3,,0,,,522,60.1,6d25098
+injector-route-4b,injector,route,27.8,0.0,13.0,,0,,,580,66.8,6d25098
+injector-route-4c,injector,route,91.4,0.0,10.7,,0,,,580,66.8,6d25098
+injector-route-4,injector,route,95.2,0.0,10.8,,0,,,580,66.8,f421dc1
+lane-signoff-5,lane,signoff,90.1,0.0,8.3,0,0,2303.1,12211,203,23.4,f421dc1
+injector-signoff-7,injector,signoff,98.9,0.0,10.8,0,0,5969.8,44705,580,66.8,f421dc1
+lane-release-2,lane,release,90.1,0.0,8.3,0,0,2303.1,12211,203,23.4,f421dc1
+injector-release-2,injector,release,98.9,0.0,10.8,0,0,5969.8,44705,580,66.8,f421dc1
