@@ -15,16 +15,18 @@ west to east.  It is built in ASAP7 for a core_clk period of 891.1 ps at SS
 straps on M7, and to the views of section 9.  What is seen at the ports is
 specified in *sunlight-inj Interface*.
 
-The measured figures in this document come from the layout of commit 4db05ab
-and its sign-off runs, injector-signoff-5 for the top and lane-signoff-3 for
-the lane, unless a table names another source.  In those runs the top holds
-45,385 placed cells of its own (5,971.9 um2), each lane 12,167 (2,302.6 um2),
-and the top draws 158.5 mW at SS on the workload run.  In the own checks of
-commit 4db05ab the clocks, offsets, cells, scan chains and the flat timing
-of both levels meet their targets.  Release 1.0 is built from commit
-bb1d83a, whose flow gives the same layout figure for figure.  From a clean
-checkout of that commit the sign-off command passes on both levels, in the
-runs of make signoff and with its release bars, and so do the own checks.
+Release 1.1 is built from commit f421dc1.  Its measured figures come from
+the release build and its sign-off runs, injector-signoff-7 for the top and
+lane-signoff-5 for the lane, where a figure names release 1.1 or one of
+those runs.  In those runs the top holds 44,705 placed function cells of its
+own and 580 spare cells (6,036.5 um2 in all), each lane 12,211 and 203
+(2,326.4 um2), and the top draws 158.7 mW at SS on the workload run.  The
+outline, the pins, the power grid and the macro places are those of release
+1.0, since the floorplan and grid scripts did not change, so the figures
+that name the layout of commit 4db05ab still describe them.  From a clean
+checkout of commit f421dc1 the sign-off command passes on both levels, in
+the runs of make signoff and with its release bars, and so do the own
+checks.
 
 2. Outline and Pins
 ===================
@@ -102,19 +104,19 @@ u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
 The four clock families are listed below with the planned periods and
 uncertainties of *sunlight-inj Specification*, section 2, and the measured
 clock arrival at the registers that each one clocks.  The mean arrivals at
-the top's registers come from run injector-signoff-5, and the latest
-arrivals at the lanes' registers from the own checks of commit 4db05ab,
-which time both levels flat.
+the top's registers come from run injector-signoff-7, and the latest
+arrivals at the lanes' registers from the own checks of release 1.1, which
+time both levels flat.
 
 ==========  ============  ========  ==========  ==========================  =========================
 Clock       Port          Period    Setup unc.  Registers                   Arrival, SS and FF (ps)
 ==========  ============  ========  ==========  ==========================  =========================
-core_clk    west edge     891.1 ps  26.7 ps     top registers               294.5 and 197.3
-                                                lane registers (latest)     384.8 and 265.8
-tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        172.1 to 177.0 and
-            under lane N                                                    110.1 to 112.5
-pclk        west edge     10 ns     300 ps      APB slave and registers     313.2 and 213.3
-scan_clk    east edge     10 ns     300 ps      top registers, shift only   468.3 and 329.1
+core_clk    west edge     891.1 ps  26.7 ps     top registers               294.2 and 193.8
+                                                lane registers (latest)     391.1 and 270.9
+tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        196.0 to 201.4 and
+            under lane N                                                    125.5 to 128.0
+pclk        west edge     10 ns     300 ps      APB slave and registers     319.4 and 217.6
+scan_clk    east edge     10 ns     300 ps      top registers, shift only   474.9 and 329.0
 ==========  ============  ========  ==========  ==========================  =========================
 
 Hold uncertainty is 8 ps for all clocks.  In shift mode scan_clk clocks the
@@ -143,7 +145,9 @@ Shift mode is entered and left with every reset asserted and every clock
 input stopped low while test_mode changes, and scan_en changes only while
 test_mode is 1.  After exit the functional clocks run for RESET_MIN before
 the resets are released, and the playback window is loaded again
-(*sunlight-inj Specification*, section 11).  No testbench run uses shift mode.
+(*sunlight-inj Specification*, section 11).  The netlist run through shift
+mode (``make shift-exit``) follows this sequence on the routed netlists,
+without cell delays.
 
 3.3 Clock Muxes
 ---------------
@@ -164,9 +168,9 @@ In the layout of commit 4db05ab the core_clk mux lies 2.3 um in from the
 west edge and the pclk mux 25.8 um, each at the height of its port.  Each
 transmit mux lies in the channel beside its lane, 20.1 to 22.8 um from its
 port, and each AND gate 1.1 to 1.9 um north of its lane's core_clk pin.  In
-the own checks of commit 4db05ab the lag is 89.8 to 92.9 ps at SS and 57.5
-to 60.0 ps at FF, and the flat timing of both levels meets hold in shift
-mode by 26.5 ps at SS and 11.7 ps at FF.
+the own checks of release 1.1 the lag is 93.4 to 95.7 ps at SS and 60.2 to
+62.5 ps at FF, and the flat timing of both levels meets hold in shift mode
+by 30.7 ps at SS and 12.0 ps at FF.
 
 4. Resets
 =========
@@ -230,12 +234,12 @@ All inputs are driven by a BUFx4_ASAP7_75t_R and all outputs load 5 fF in
 both modes.  test_mode, scan_en and scan_clk are held at 0.  The reset ports
 have no port budget and are bounded by a maximum delay alone (section 6).
 
-In run injector-signoff-5 the port registers' clocks lie within 6.1 ps of
-the mean at SS for core_clk (6.8 ps at FF) and within 3.9 ps for pclk.  The
-block's worst setup path through a port runs from ttc_orbit to its register,
-at +95.5 ps at SS.  The flat timing of both levels gives +43.2 ps on the same
-path, because there the mean core_clk arrival counts the lanes' registers as
-well (339.7 ps at SS against 294.5 ps).
+In run injector-signoff-7 the port registers' clocks lie within 10.3 ps of
+the mean at SS for core_clk (8.1 ps at FF) and within 7.9 ps for pclk.  The
+block's worst setup path through a port runs from ttc_bx_reset to its
+register, at +98.9 ps at SS.  The flat timing of both levels gives +42.8 ps
+in the functional mode at SS, because there the mean core_clk arrival
+counts the lanes' registers as well.
 
 5.2 Shift Mode
 --------------
@@ -245,7 +249,7 @@ ttc_orbit, ttc_bx_reset and the APB inputs) have an input delay of at most
 3000 ps and all outputs an output delay of at most 3000 ps, 30% of the
 10 ns period, against the mean scan_clk arrival.  The minimum delays are
 0 ps.  test_mode and scan_en are held at 1 and the functional clock ports at
-0.  In run injector-signoff-5 the port registers' clocks lie within 50.5 ps
+0.  In run injector-signoff-7 the port registers' clocks lie within 77.2 ps
 of the mean scan_clk arrival at SS, against a limit of 500 ps.
 
 6. Timing Exceptions
@@ -254,7 +258,7 @@ of the mean scan_clk arrival at SS, against a limit of 500 ps.
 The exceptions of the top's constraints are listed below, each with the
 reason written beside it in the constraints.  Each maximum delay ignores
 clock latency and comes with a false path for hold on the same paths.  In
-run injector-signoff-5 the sign-off command found a written reason at each
+run injector-signoff-7 the sign-off command found a written reason at each
 of the 24 exceptions, and each exception matches paths.
 
 ======  ====================================  ==============  =============================================
@@ -339,14 +343,14 @@ included.
 =====  ======  =====  ===============  ========================================  ==================
 Level  Limit   Rail   Drop             Worst place                               Run
 =====  ======  =====  ===============  ========================================  ==================
-top    2.0%    VDD    0.86% (5.44 mV)  repair buffer at 235.3, 128.8 um          injector-signoff-5
-top    2.0%    VSS    0.80% (5.06 mV)  SRAM clock buffer at 64.1, 129.1 um       injector-signoff-5
-lane   1.0%    VDD    0.18% (1.13 mV)  core_clk root buffer at 16.6, 74.8 um     lane-signoff-3
-lane   1.0%    VSS    0.24% (1.53 mV)  core_clk leaf buffer at 15.5, 75.1 um     lane-signoff-3
+top    2.0%    VDD    0.85% (5.37 mV)  repair buffer at 148.7, 316.2 um          injector-signoff-7
+top    2.0%    VSS    0.87% (5.46 mV)  SRAM clock buffer at 63.7, 129.1 um       injector-signoff-7
+lane   1.0%    VDD    0.18% (1.14 mV)  core_clk leaf buffer at 3.2, 99.1 um      lane-signoff-5
+lane   1.0%    VSS    0.18% (1.14 mV)  core_clk leaf buffer at 3.2, 98.8 um      lane-signoff-5
 =====  ======  =====  ===============  ========================================  ==================
 
-The worst drops of the two levels add to 1.04% on VDD and 1.05% on VSS,
-against 3%.  The top's figures count each lane at the 2.04 mW of the lane
+The worst drops of the two levels add to 1.03% on VDD and 1.05% on VSS,
+against 3%.  The top's figures count each lane at the 2.02 mW of the lane
 run and are estimates (section 11).
 
 9. Hand-off Views
@@ -357,10 +361,14 @@ below.  Each Liberty model is written at one corner in a session of its own,
 from constraints that set no driving cell on the inputs, because the model
 would count that cell's delay into every arc and the next level's
 drivers stand there.  The lane's model constraints leave scan_en free and
-hold test_mode at 0, so in the lane models of commit 4db05ab scan_in and
-scan_en have setup and hold arcs against core_clk and tx_clk, test_mode has
-none, and the asynchronous ports keep their hold arcs.  The top's models are
-written from its functional constraints.
+hold test_mode at 0, so in the lane models scan_in and scan_en have setup
+and hold arcs against core_clk and tx_clk, test_mode has none, and the
+asynchronous ports keep their hold arcs.  Each of the top's models is
+written twice at its corner, from the functional and from the shift
+constraints, each in a session of its own, and the shift model's arcs of
+scan_clk are merged into the functional model.  Written in one session, the
+clock muxes made the timer take each functional clock's early delay over
+both states of scan_clk, which moved the functional arcs by up to 19 ps.
 
 ===========  ===========================================  ===========================================
 View         Lane                                         Top
@@ -371,7 +379,7 @@ abstract     lane.lef, pins on M5 (read bus, core side,   injector.lef, pins as 
              south edge), VDD and VSS on M5, M1 to M5
              blocked over the outline
 models       lane_SS.lib, lane_TT.lib, lane_FF.lib, both  injector_SS.lib, injector_TT.lib,
-             modes                                        injector_FF.lib, functional mode
+             modes                                        injector_FF.lib, both modes
 parasitics   lane_SS.spef, lane_TT.spef, lane_FF.spef     injector_SS.spef, injector_TT.spef,
                                                           injector_FF.spef
 netlist      lane.v, without physical-only cells          injector.v, without physical-only cells
@@ -381,9 +389,14 @@ layout       lane.gds                                     injector.gds, the lane
                                                           an empty cell of its name
 ===========  ===========================================  ===========================================
 
-The top's models carry no arcs on scan_clk, scan_en, test_mode or scan_in,
-so the chip times shift mode from the top's netlist, parasitics and shift
-constraints.  The abstract and the three models of each level are also kept
+The top's models carry the functional arcs exactly as a model of the
+functional mode alone, and the arcs of scan_clk to and from every port as
+the shift constraints time them, with test_mode and scan_en at 1.  The arcs
+are unconditional, so the chip times the scan_clk arcs in its shift mode
+only and holds scan_clk at 0 in its functional mode.  A timing session that
+reads the top's model alone times every scan port against scan_clk in shift
+mode (``make model-shift-check``), and the merged model's arcs equal those of
+each mode's own model (``make model-arcs-compare``).  The abstract and the three models of each level are also kept
 in the project's views folder, and sign-off checks that they equal the built
 ones, which passes in the release build.  A release step copies all views into one folder with a manifest that gives
 each file's SHA-256 digest and the commit.
@@ -415,7 +428,9 @@ Chains       Owner  Domain      Flops   Inverting  Note
 
 The chains hold 38,655 flops in all, 4,655 of the top and 4,250 in each
 lane.  In the own checks of commit 4db05ab every chain shifted its pattern
-with no miss.  The longest chain sets 1,327 shift cycles.
+with no miss, and in those of release 1.1 as well, where the chains hold
+the same flops and the spare flops stand in none.  The longest chain sets
+1,327 shift cycles.
 
 Since the lane models carry their scan arcs, the top's scan_in[4] to
 scan_in[35] reach clocked pins of the lanes in func as well.  scan_en holds
@@ -438,36 +453,75 @@ setup into the SRAMs, SS                 +138.8 ps                  flat timing 
 setup from the SRAMs, SS                 +87.5 ps                   as above
 hold into the SRAMs, FF                  +15.4 ps                   as above
 hold from the SRAMs, FF                  +185.2 ps                  as above
-top power at SS, workload run            158.5 mW                   injector-signoff-5
-top static IR drop                       0.86% VDD, 0.80% VSS       injector-signoff-5
+top power at SS, workload run            158.7 mW                   injector-signoff-7
+top static IR drop                       0.85% VDD, 0.87% VSS       injector-signoff-7
 =======================================  =========================  ==============================================
 
-In run injector-signoff-5 the top's worst setup path (+87.5 ps at SS) starts
-at an rd_out pin of bank 9 and is an estimate too.  The worst hold (+7.9 ps
-at FF) lies on a scan hop that touches no SRAM.
+In run injector-signoff-7 the top's worst setup path (+98.9 ps at SS) runs
+from the ttc_bx_reset port to its register, and the worst path from an SRAM
+(+108.9 ps, from bank 0's rd_out to the read register) is an estimate.  The
+worst hold (+10.8 ps at FF) lies between two load-queue registers and
+touches no SRAM.  The setup and hold figures into and from the SRAMs in the
+table above are those of release 1.0 and were not measured again on the
+release 1.1 layout.
 
-12. What Was Not Checked
+12. Spare Cells
+===============
+
+Both levels carry groups of spare cells for metal-only changes
+(*sunlight-inj Specification*, section 3.1).  Each group holds the same 29
+RVT cells: four INVx2, two each of BUFx2, BUFx4, AOI21x1, OAI21x1, AO22x1,
+XOR2x1 and SDFHx1, three each of NAND2x1 and NOR2x1, one each of AOI22x1,
+OAI22x1, TIEHIx1 and TIELOx1, and the TIELOx1 that ties the group's inputs.
+Every input is on the net spare_GROUP_low and every output is open, and
+the cells are named spare_GROUP_CELL_N.  The groups are listed below.
+
+=====  ===================================  ======  ===============================================
+Level  Groups                               Cells   Place
+=====  ===================================  ======  ===============================================
+top    loop0 to loop7                       232     row channel, under each memory column
+top    readbus0 to readbus5                 174     5 um under the south memory row
+top    load0 to load3                       116     north band, evenly along it
+top    apb0, ttc0                           58      16 um in from the west edge, level with the
+                                                    APB ports and the ttc ports
+lane   framer0, framer1                     58      on the framer's registers
+lane   fifo_tx0, fifo_tx1                   58      on the FIFO's tx_clk registers
+lane   encoder0, encoder1                   58      over the encoder's registers, 10 um off the
+                                                    south edge
+lane   input0                               29      on the input registers
+=====  ===================================  ======  ===============================================
+
+In the own cell check of release 1.1 the spares take 1.00% of the lane's
+standard-cell area (23.4 um2 of 2,326.4 um2) and 1.11% of the top's
+(66.8 um2 of 6,036.5 um2).  The farthest lane register lies 42.1 um from its
+nearest group, and the farthest top register 133.9 um, a synchronizer's
+first stage in the channel between lanes 6 and 7.  Every other top register
+lies within 70 um of a group.  The cells are FIRM in the database and
+dont_touch, and sign-off's structure, equivalence and crossings checks
+passed with them in place and nothing listed for them.
+
+13. What Was Not Checked
 ========================
 
 The checks that were not made, or were made only in part, are listed below
 with the run that states it.  In the last column both runs are
-injector-signoff-5 and lane-signoff-3.
+injector-signoff-7 and lane-signoff-5.
 
 ===================  ===========================================================  ==================
 Area                 Not checked                                                  Run
 ===================  ===========================================================  ==================
-SRAM layout          The kit has no GDS for fakeram7_256x256, so the SRAMs are    injector-signoff-5
+SRAM layout          The kit has no GDS for fakeram7_256x256, so the SRAMs are    injector-signoff-7
                      black boxes, taken as their LEF pins, in DRC and LVS, and
                      the chip must supply their layout.
 DRC                  The deck ran on 264 of the top's 1,320 windows and on 36     both runs
                      of the lane's 44.  Markers of rules that the kit's stock
-                     blocks also break (110,204 and 14,086) were not judged.
+                     blocks also break (113,560 and 13,838) were not judged.
 LVS and antenna      The kit has no LVS deck and no antenna rules.  Metal and     both runs
                      vias were traced to the cells' pins and no device was
                      extracted.  At the top the lanes were traced to their pins
                      and not inside.
 flat timing, shift   The top's sign-off times the lanes by their models, so the   own checks of
-                     paths between a lane's two clocks in shift mode are timed    commit 4db05ab
+                     paths between a lane's two clocks in shift mode are timed    release 1.1
                      with the measured lag by the flat timing alone.
 scan                 Equivalence was proved with scan_en at 0 and scan_out left   both runs
                      out, so the chains are checked by the shift simulation of

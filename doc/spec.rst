@@ -190,8 +190,9 @@ lie within 45 um in the lane and 150 um at the top.  45 um is a little more
 than the lane's width, and 150 um is under two fifths of the top's width, so
 a fix never needs a wire across a level.  The top's bands each hold groups,
 and the limit leaves room for the few registers that placement puts in the
-channels between the lanes, which are reached from the read-bus band.  Spare cells are counted apart from
-the function's cells in every figure, and never toward the planned size.
+channels between the lanes, which are reached from the read-bus band.
+Spare cells are counted apart from the function's cells in every figure,
+and never toward the planned size.
 
 4. Units and Pipeline
 =====================
@@ -894,7 +895,12 @@ payload per lane and crossing              512 bits         testbench figure, wo
 
 The project's own scripts also run a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
-after reset, and flat timing across the two levels.
+after reset, and flat timing across the two levels.  A netlist run enters
+shift mode in mid-playback by the sequence of section 11, shifts every
+chain, leaves shift mode, and checks the reset values, the ports in reset
+and every PHY word after the window is reloaded.  The top's timing models
+are checked to time every scan port in shift mode on their own and to keep
+the functional arcs of a model of the functional mode alone.
 
 13. Test Plan
 =============
