@@ -14,46 +14,52 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-**Release 1.0 is commit bb1d83a, and the design is signed off.** `make
-signoff`, run whole from a clean checkout of that commit, gives SIGNOFF PASS
-on the lane and on the top in both modes, and every one of the project's own
-target scripts passes, flat timing across the hierarchy in both modes at SS
-and FF included. `signoff run --release` then passes on both levels.
+**Release 1.1 is commit f421dc1, and the design is signed off.** `make
+signoff`, run whole from a clean checkout of that commit with the locked
+limits beside it, gives SIGNOFF PASS on the lane and on the top in both
+modes, and every one of the project's own target scripts passes, flat
+timing across the hierarchy in both modes at SS and FF and the netlist run
+through shift mode included. `signoff run --release` then passes on both
+levels, and `make release-views` writes the release folder.
 `signoff/pending` is empty. The release run is described in
-[runs/release-1.0.rst](runs/release-1.0.rst); it reproduced the working
-tree's runs lane-signoff-3 and injector-signoff-5 figure for figure, and the
-table below gives those figures unless a row names another source. The
-records of the layouts are [runs/lane-route-3.rst](runs/lane-route-3.rst) and
-[runs/injector-route-3.rst](runs/injector-route-3.rst), and the figures of the
-sign-off command are in [runs/signoff.csv](runs/signoff.csv). Commits after
-bb1d83a change documents and run records only.
+[runs/release-1.1.rst](runs/release-1.1.rst), and the table below gives its
+figures unless a row names another source. The layouts are described in
+[runs/spares-1.rst](runs/spares-1.rst), and the figures of the sign-off
+command are in [runs/signoff.csv](runs/signoff.csv). Commits after f421dc1
+change documents, run records, the layout pictures and the expected message
+of one negative case, as the release record says. Release 1.0 (commit bb1d83a) is
+recorded in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +100.3 ps, top +87.5 ps | sign-off |
-| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +3.5 ps, top +7.9 ps | sign-off |
-| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +43.2 ps (SS), hold +19.5 ps (SS), +7.9 ps (FF); shift: hold +26.5 ps (SS), +11.7 ps (FF) | own check |
-| Shift lag, tx_clk pin after core_clk pin, each lane | 40 to 120 ps | 89.8 to 92.9 ps at SS, 57.5 to 60.0 ps at FF | own check |
+| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +90.1 ps, top +98.9 ps | sign-off |
+| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +8.3 ps, top +10.8 ps | sign-off |
+| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +42.8 ps (SS), hold +30.7 ps (SS), +8.3 ps (FF); shift: hold +30.7 ps (SS), +12.0 ps (FF); every register of both levels clocked in both modes | own check |
+| Shift lag, tx_clk pin after core_clk pin, each lane | 40 to 120 ps | 93.4 to 95.7 ps at SS, 60.2 to 62.5 ps at FF | own check |
 | Payload per lane and crossing | 512 bits | 512 bits | bench workload, sign-off |
 | Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.796 to 17.822 ns | sign-off |
 | Die area (goals) | lane <= 4,000 um2, top <= 130,000 um2 | lane 3,963.5 um2, top 129,388.0 um2 | sign-off |
-| Utilization, lane (placed) | 58% | 58.3% | lane-place-2 |
-| Utilization, top (placed, lanes at footprint) | 46% | 45.9% (top's own cells 7.1%) | floorplan check, commit 6e782e0 |
-| Channels between lanes | <= 12 um | 10.01 um | floorplan check, commit 6e782e0 |
-| SLVT share | <= 35% | lane 1.7%, top 8.0%, whole 3.7% | own check |
-| Hold buffers | < 10% of cell area | lane 4.40%, top 4.60% | own check |
-| core_clk insertion, top registers | <= 350 ps | 329.2 ps at SS, 221.8 ps at FF | own check, flat |
-| core_clk insertion, lane registers | <= 600 ps | 384.8 ps at SS | own check, flat |
-| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 175.0 ps and 3.1 ps at SS (lane 0) | own check, flat |
-| core_clk skew outside the scheduled groups | <= 100 ps | 72.0 ps at SS, 59.7 ps at FF | own check, flat |
-| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | SRAMs -36.6 to -32.4 ps (SS), -18.4 to -14.7 ps (FF); loop -11.4 to -8.2 ps (SS), -9.0 to -6.6 ps (FF) ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
-| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 0.86%, lane 0.24% | sign-off |
+| Utilization, lane (placed) | 58% | 59.0%, spares included | floorplan check, release 1.1 placement |
+| Utilization, top (placed, lanes at footprint) | 46% | 45.8% (top's own cells 6.9%), spares included | floorplan check, release 1.1 placement |
+| Channels between lanes | <= 12 um | 10.01 um | floorplan check, release 1.1 placement |
+| SLVT share | <= 35% | lane 1.5%, top 9.7%, whole 4.1% | own check |
+| Hold buffers | < 10% of cell area | lane 4.53%, top 5.35% | own check |
+| Spare cells, share of standard-cell area | 0.8 to 2.0% | lane 1.00% (203 cells, 7 groups), top 1.11% (580 cells, 20 groups) | own check |
+| Spare reach, farthest register from its nearest group | lane <= 45 um, top <= 150 um | lane 42.1 um, top 133.9 um | own check |
+| core_clk insertion, top registers | <= 350 ps | 336.8 ps at SS, 226.9 ps at FF | own check, flat |
+| core_clk insertion, lane registers | <= 600 ps | 391.1 ps at SS | own check, flat |
+| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 201.4 ps and 5.1 ps at SS (lane 7) | own check, flat |
+| core_clk skew outside the scheduled groups | <= 100 ps | 77.5 ps at SS, 67.8 ps at FF | own check, flat |
+| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | SRAMs -31.0 to -27.2 ps (SS), -13.5 to -9.9 ps (FF); loop -18.1 to -10.1 ps (SS), -14.1 to -4.8 ps (FF) ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
+| Static IR drop (2.0% top, 1.0% lane) | <= 3% per rail in all | top 0.87%, lane 0.18% | sign-off |
 | DRC, LVS, router | clean | clean at both levels | sign-off |
 | Coverage | 90% lines and branches | top 99.1% / 97.9%, lane 97.8% / 95.7% | sign-off, CI |
 | Mutants | 85% all, 70% control | top 96.7% / 90%, lane 93.3% / 90% | sign-off, CI |
 | Scan shift through all 36 chains | every chain shifts | 38,655 flops, no miss | own check |
+| Shift mode entered and left in mid-playback | every PHY word after the reload | 20,952 words and 271 frames on 8 lanes, 48 registers at reset | own netlist run |
+| Top models carry both modes | shift ports timed from the model alone, functional arcs unchanged | all 36 scan inputs and outputs timed at SS, TT and FF (worst hold +50.5 ps at FF); 2,056 functional arcs equal to the functional model within 0.000 ps | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
-| Placed cells | 22,000 a lane and 191,000 in all in the statement of work; about 140,000 in the corrected plan | lane 12,167, top 45,385 (with buffers and taps), all 142,721 | sign-off |
+| Placed cells | 22,000 a lane and 191,000 in all in the statement of work; about 140,000 in the corrected plan | function: lane 12,211, top 44,705, all 142,393; spares: lane 203, top 580, all 2,204 | own cell check |
 
 The scheduled offsets are those fixed in the specification after the first
 routed top: -30 ps (SS) and -18 ps (FF) at the SRAM clock pins, -15 and -9
@@ -61,46 +67,47 @@ ps at the loop registers (review finding L1 in
 [doc/design_review.rst](doc/design_review.rst)).
 
 Measured sizes: the lane synthesizes to 9,891 cells and places and routes to
-12,167 cells of 2,302.6 um2 in a 39.04 x 101.52 um footprint; the top
-synthesizes to 17,455 cells of its own and routes to 45,385 cells of
-5,971.9 um2 in a 393.44 x 328.86 um die. The 16 SRAMs take 44,688 um2, and
-with the eight lane footprints the macros take 76,396 um2. Power on the
-workload is 158.5 mW at the top, of which 146.8 mW is the SRAMs' (5 mW
-each at the typical view, as the specification counts them) and 2.0 mW a
-lane.
+12,211 function cells and 203 spare cells, 2,326.4 um2 in all, in a 39.04 x
+101.52 um footprint; the top synthesizes to 17,448 cells of its own and
+routes to 44,705 function cells and 580 spare cells, 6,036.5 um2 in all, in
+a 393.44 x 328.86 um die. The 16 SRAMs take 44,688 um2, and with the eight
+lane footprints the macros take 76,396 um2. Power on the workload is
+158.7 mW at the top, with each SRAM counted at 5 mW as the specification
+counts them, and 2.02 mW a lane.
 
 RTL freeze is declared at commit 09a26ff, where coverage joined CI. The RTL
 has not changed since commit 85d0e36.
 
-### What changed in the third pass
+### What changed from release 1.0
 
-* In shift mode each lane's transmit mux takes scan_clk from the net that
-  drives the lane's core_clk pin, through an AND gate with test_mode, so the
-  two clock pins of a lane share all but their last cells. Their lag is
-  budgeted at 40 to 120 ps in the specification, the lane's shift
-  constraints time both ends, and the own clock check holds it at SS and FF.
-  Flat hold in shift mode, missed by 61.5 ps at FF before, now passes.
-* The lane's timing models carry the arcs of both modes, so the top's
-  repair and sign-off time the lanes' scan inputs in shift mode.
-* The flow extracts routed layouts with OpenROAD and reads slews with held
-  inputs free; its final slack now agrees with sign-off's within 3.9 ps and
-  its worst slew within 0.2% ([runs/correlation.rst](runs/correlation.rst)).
-* The top's placement keeps each pin-channel crossing to 25% cells, the tree
-  repair buffers nets over 100 um, and a scripted repair stage on the routed
-  database (`make injector-eco`) mends slew and hold misses with one buffer a
-  net; on the final layout it found none.
-* The clock changes had a review of their own from the statement of work and
-  the specification alone; findings K1 to K3 and their fixes are in
-  [doc/design_review.rst](doc/design_review.rst).
+* Spare cells at both levels for metal-only changes: one mix of 29 cells a
+  group (inverters, buffers, NAND, NOR, AOI/OAI, XOR, an AO22 as
+  multiplexer, scan flops, ties), 20 groups at the top on the memory loop,
+  the read bus, the load port and the west-edge inputs, and 7 in the lane
+  at the framer, the FIFO's transmit side, the encoder and the input stage
+  (specification, section 3.1). They are placed FIRM and dont_touch before
+  global placement, tied low and left open, named `spare_*`, and counted
+  apart in every cell figure.
+* The top's register tree is built with a skew allowance of 35 ps, which
+  took its insertion back under the limit on the new placement.
+* The top's Liberty models carry the shift arcs of scan_clk as well as the
+  functional arcs, which stay exactly as before.
+* A netlist run enters shift mode in mid-playback, shifts every chain,
+  leaves shift mode and checks the reset values, the ports in reset and
+  every PHY word after the reload (review finding K2).
+* The flat timing check counts each register once, by level, and fails when
+  a mode leaves any register unclocked. The own clock checks count the 552
+  read-bus registers u_lane_bus.* at the top, where before they were left
+  out.
 
-## Release 1.0
+## Release 1.1
 
 | Item | State |
 |---|---|
-| Release commit | bb1d83a |
-| `make signoff` from a clean checkout | SIGNOFF PASS lane, SIGNOFF PASS injector, own scripts all passed |
+| Release commit | f421dc1 |
+| `make signoff` from a clean checkout | SIGNOFF PASS lane, SIGNOFF PASS injector, own scripts all passed (lock check run and passed) |
 | `signoff run --release` | SIGNOFF PASS lane, SIGNOFF PASS injector |
-| Hand-off views | `make release-views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, functional and shift SDC of both levels, with a manifest |
+| Hand-off views | `make release-views`: GDS, LEF, netlist, Liberty (both modes) and SPEF at SS, TT and FF, functional and shift SDC of both levels, with a manifest |
 | Committed abstracts | `views/lane`, `views/injector`, equal to the built ones (sign-off's rebuilt check) |
 | Offset table | [doc/offsets.rst](doc/offsets.rst) equals the one regenerated from the routed database of the release build |
 | Integration notes | [doc/integration.rst](doc/integration.rst) |
@@ -108,8 +115,13 @@ has not changed since commit 85d0e36.
 
 ## Notes and limits
 
-* Margins: hold at FF is +3.5 ps in the lane and +7.9 ps at the top; the lane's
-  scan enable tree has 295.7 ps of slew at SS against a limit of 320 ps.
+* Margins: the top's register insertion is 336.8 ps at SS against 350 ps,
+  and the tree's insertion moved by up to 35 ps between placements in the
+  runs of [runs/spares-1.rst](runs/spares-1.rst); the lane's spare reach is
+  42.1 um against 45 um.
+* The top's spare reach is set by one synchronizer first stage that
+  placement put in the channel between lanes 6 and 7; every other top
+  register lies within 70 um of a group.
 * The SRAMs have a typical view only. Their timing at SS and FF uses a
   doubled derate, and their power is an estimate.
 * The kit has no layout of the SRAM, so DRC and LVS treat it as a black box.
@@ -118,9 +130,13 @@ has not changed since commit 85d0e36.
   the word delay at its largest depth of 16, and no logic was added to reach
   a size.
 * The CI equivalence proof runs with scan held off, so scan mode is not
-  proved; the scan shift simulation covers the chains.
-* No testbench run enters or leaves shift mode; the sequence for it is a
-  rule of the specification (review finding K2).
+  proved; the scan shift simulation and the netlist run through shift mode
+  cover the chains.
+* The netlist run through shift mode has no cell delays, so pulses cut at
+  the clock muxes and hold in shift mode are left to static timing.
+* The top's models carry unconditional arcs: the chip times the scan_clk
+  arcs in its shift mode only and holds scan_clk at 0 in its functional
+  mode.
 
 ## Documents
 
@@ -153,6 +169,9 @@ sign-off command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 | `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
 | `make abstracts` | copies each level's LEF and Liberty models to `views/`, which sign-off's `rebuilt` check compares |
 | `make offset-table-update` | writes `doc/offsets.rst` from the routed database; `make offset-table` fails when the committed table differs |
+| `make shift-exit` | the netlist run through shift mode on the routed netlists |
+| `make model-shift-check`, `make model-arcs-compare` | the top's models: shift ports timed from a model alone, and each mode's arcs unchanged by the merge |
+| `make signoff-scripts-negative` | every own check on its bad inputs, each of which must fail |
 
 `.ci/run` installs what CI uses and calls `make ci`. `build/` may be a link
 to a cache folder, and make rebuilds every result in it from committed files.
