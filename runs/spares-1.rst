@@ -37,8 +37,8 @@ b       trial placement timing driven                                       the 
                                                                             so the port got no buffer of its own and
                                                                             repair later removed the trial's; sign-off's
                                                                             electrical check failed on tx_rst_n
-c       trial placement keeps no netlist change, and the script stops if   the encoder's groups sat at the south edge, where
-        the trial changed the cell count                                    tx_clk enters: the transmit tree came out at
+c       trial placement keeps no netlist change, and the script stops      the encoder's groups sat at the south edge, where
+        if the trial changed the cell count                                 tx_clk enters: the transmit tree came out at
                                                                             136.6 to 140.7 ps, 24 ps later than in
                                                                             release 1.0 (113.0 to 114.9 ps)
 d       groups keep 10 um off the north and south edges                     transmit tree 117.9 to 120.5 ps, core tree
