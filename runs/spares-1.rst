@@ -37,7 +37,7 @@ b       trial placement timing driven                                       the 
                                                                             so the port got no buffer of its own and
                                                                             repair later removed the trial's; sign-off's
                                                                             electrical check failed on tx_rst_n
-c       trial placement keeps no netlist change, and the script stops      the encoder's groups sat at the south edge, where
+c       trial placement keeps no netlist change, and the script stops       the encoder's groups sat at the south edge, where
         if the trial changed the cell count                                 tx_clk enters: the transmit tree came out at
                                                                             136.6 to 140.7 ps, 24 ps later than in
                                                                             release 1.0 (113.0 to 114.9 ps)
