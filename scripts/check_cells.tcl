@@ -4,7 +4,9 @@
 # Reads CELLS_LANE_DEF and CELLS_TOP_DEF in turn.  Hold buffers are the
 # buffers and delay cells whose instance name starts with HOLD_PREFIX.
 # Spare cells (spare_*) are counted apart and left out of every other
-# figure.
+# figure.  CELLS_TOP_SPARES_USED names the list of the top's spares that a
+# metal-only change has put to use, which are then counted apart from the
+# free ones.
 
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/kit_lef.tcl
@@ -25,8 +27,9 @@ proc verdict {name pass figure} {
     }
 }
 
-# Cells with signal pins: taps, fill and decap cells are left out
-proc count_level {def} {
+# Cells with signal pins: taps, fill and decap cells are left out.  The
+# spares named in in_use are counted apart and must exist as named.
+proc count_level {def {in_use {}}} {
     global hold_prefix
     if {![file exists $def]} {
         error "check_cells: $def does not exist"
@@ -44,6 +47,9 @@ proc count_level {def} {
     set count(hold_other) {}
     set count(spares) 0
     set count(spare_area) 0.0
+    set count(used) 0
+    set count(used_area) 0.0
+    set count(use_faults) {}
     set groups {}
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -65,6 +71,10 @@ proc count_level {def} {
         if {[regexp {^spare_([a-z_]+\d+)_} [$inst getName] -> group]} {
             incr count(spares)
             set count(spare_area) [expr {$count(spare_area) + $area}]
+            if {[dict exists $in_use [$inst getName]]} {
+                incr count(used)
+                set count(used_area) [expr {$count(used_area) + $area}]
+            }
             dict lappend groups $group [list $x $y]
             continue
         }
@@ -84,6 +94,15 @@ proc count_level {def} {
     }
     if {$count(cells) == 0} {
         error "check_cells: $def holds no standard cells"
+    }
+
+    dict for {cell entry} $in_use {
+        set inst [[ord::get_db_block] findInst $cell]
+        if {$inst eq "NULL"} {
+            lappend count(use_faults) "$cell does not exist"
+        } elseif {[[$inst getMaster] getName] ne [lindex $entry 1]} {
+            lappend count(use_faults) "$cell is [[$inst getMaster] getName], listed as [lindex $entry 1]"
+        }
     }
 
     # Farthest register from its nearest spare group, Manhattan, to the
@@ -121,8 +140,17 @@ proc count_level {def} {
     return [array get count]
 }
 
+set in_use {}
+set use_faults {}
+set use_list [expr {[info exists ::env(CELLS_TOP_SPARES_USED)] ? $::env(CELLS_TOP_SPARES_USED) : ""}]
+if {$use_list ne ""} {
+    source [file dirname [info script]]/spares_used.tcl
+    lassign [read_spares_used $use_list] in_use use_faults
+}
+
 array set lane [count_level $::env(CELLS_LANE_DEF)]
-array set top  [count_level $::env(CELLS_TOP_DEF)]
+array set top  [count_level $::env(CELLS_TOP_DEF) $in_use]
+lappend use_faults {*}$top(use_faults)
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -176,8 +204,21 @@ foreach level {lane top} {
             $figures(reach) $figures(reach_from) $figures(registers) $limit]
 }
 
+# Spares in use at the top, apart from the free ones
+if {$use_list ne ""} {
+    set figure [format "%d used, %.2f um2; %d free, %.2f um2" $top(used) $top(used_area) \
+        [expr {$top(spares) - $top(used)}] [expr {$top(spare_area) - $top(used_area)}]]
+    if {[llength $use_faults]} {
+        append figure "; [llength $use_faults] faults: [lrange $use_faults 0 4]"
+    }
+    verdict spares_used_top [expr {[llength $use_faults] == 0}] $figure
+}
+
 puts [format "     function cells: lane %d (%.1f um2), top %d (%.1f um2); spare cells: lane %d, top %d" \
     $lane(cells) $lane(area) $top(cells) $top(area) $lane(spares) $top(spares)]
+if {$use_list ne ""} {
+    puts [format "     spare cells of the top, used/free: %d/%d" $top(used) [expr {$top(spares) - $top(used)}]]
+}
 
 if {$failed} {
     puts "check_cells: $failed checks failed"

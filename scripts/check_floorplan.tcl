@@ -4,7 +4,8 @@
 # Reads CHECK_DEF with the constraints CHECK_SDC and the targets of
 # CHECK_TARGETS, prints a line for each check and exits 1 if any fails.
 # CHECK_VIEWS names a script that reads views beyond the kit's, for a level
-# with macros.
+# with macros.  CHECK_SPARES_USED names the list of spare cells that a
+# metal-only change has put to use.
 
 if {[info exists ::env(CHECK_VIEWS)]} {
     source $::env(CHECK_VIEWS)
@@ -579,9 +580,78 @@ verdict unchained $left "[dict size $chained] flops in chains"
 # must hold the whole mix of the flow's spare script, placed FIXED, with
 # every input on its own tie and every output open, and must lie in its
 # region: a band between the top's macros, or near the registers of a unit.
+# A spare in the list of CHECK_SPARES_USED must instead have every input
+# driven and every output loaded, and still counts toward its group's mix.
+
+proc drivers {net} {
+    set found 0
+    foreach iterm [$net getITerms] {
+        incr found [expr {[$iterm getIoType] in {OUTPUT INOUT}}]
+    }
+    foreach bterm [$net getBTerms] {
+        incr found [expr {[$bterm getIoType] in {INPUT INOUT}}]
+    }
+    return $found
+}
+
+proc loads {net} {
+    set found 0
+    foreach iterm [$net getITerms] {
+        incr found [expr {[$iterm getIoType] in {INPUT INOUT}}]
+    }
+    foreach bterm [$net getBTerms] {
+        incr found [expr {[$bterm getIoType] in {OUTPUT INOUT}}]
+    }
+    return $found
+}
+
+# Faults of a spare in use: an input floating or on an undriven net, every
+# input on a tie, an output open, on a tie net or on a net with a second
+# driver
+proc used_spare_faults {inst} {
+    set faults {}
+    set inputs 0
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin "[$inst getName]/[$mterm getName]"
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+            if {$net eq "NULL"} {
+                lappend faults "$pin floating"
+            } elseif {[drivers $net] == 0} {
+                lappend faults "$pin on [$net getName], which nothing drives"
+            } elseif {[regexp {^spare_.*_low$} [$net getName]]} {
+                incr tied
+            }
+        } elseif {$net eq "NULL" || [loads $net] == 0} {
+            lappend faults "$pin open on a spare in use"
+        } elseif {[regexp {^spare_.*_low$} [$net getName]]} {
+            lappend faults "$pin drives the tie net [$net getName]"
+        } elseif {[drivers $net] > 1} {
+            lappend faults "$pin drives [$net getName] with [drivers $net] drivers"
+        }
+    }
+    if {$inputs > 0 && $tied == $inputs} {
+        lappend faults "[$inst getName] has every input on a tie net"
+    }
+    return $faults
+}
 
 if {[info exists target(spare_groups)]} {
     source flow/common/spares.tcl
+
+    set in_use {}
+    set use_faults {}
+    set use_list [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+    if {$use_list ne ""} {
+        source [file dirname [info script]]/spares_used.tcl
+        lassign [read_spares_used $use_list] in_use use_faults
+    }
 
     set groups {}
     foreach inst [$block getInsts] {
@@ -614,7 +684,9 @@ if {[info exists target(spare_groups)]} {
         dict incr mix $cell $count
     }
     set cell_faults {}
+    set use_count {}
     dict for {name insts} $groups {
+        regexp {^([a-z_]+?)\d+$} $name -> region
         set held {}
         foreach inst $insts {
             set master [$inst getMaster]
@@ -623,6 +695,12 @@ if {[info exists target(spare_groups)]} {
             if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 lappend cell_faults "[$inst getName] [$inst getPlacementStatus]"
             }
+            if {[dict exists $in_use [$inst getName]]} {
+                lappend use_faults {*}[used_spare_faults $inst]
+                dict incr use_count "$region used"
+                continue
+            }
+            dict incr use_count "$region free"
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -647,6 +725,33 @@ if {[info exists target(spare_groups)]} {
         }
     }
     verdict spare_cells $cell_faults "[llength [concat {*}[dict values $groups]]] cells"
+
+    # Spares in use: each listed cell is a spare of its group and master
+    if {$use_list ne ""} {
+        dict for {cell entry} $in_use {
+            lassign $entry group master_name
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} {
+                lappend use_faults "$cell does not exist"
+            } elseif {![dict exists $groups $group] || $inst ni [dict get $groups $group]} {
+                lappend use_faults "$cell is not a spare of $group"
+            } elseif {[[$inst getMaster] getName] ne $master_name} {
+                lappend use_faults "$cell is [[$inst getMaster] getName], listed as $master_name"
+            }
+        }
+        set used_total 0
+        set free_total 0
+        set by_region {}
+        foreach region [dict keys $target(spare_groups)] {
+            set region_used [expr {[dict exists $use_count "$region used"] ? [dict get $use_count "$region used"] : 0}]
+            set region_free [expr {[dict exists $use_count "$region free"] ? [dict get $use_count "$region free"] : 0}]
+            incr used_total $region_used
+            incr free_total $region_free
+            lappend by_region "$region $region_used/$region_free"
+        }
+        verdict spares_used $use_faults \
+            "$used_total used and $free_total free, used/free by region: [join $by_region {, }]"
+    }
 
     # Region of each group
     set macro_boxes {}

@@ -1,10 +1,15 @@
 # ==============================================================================
-# no_spares.tcl    Placed lane with its spare groups taken out
+# no_spares.tcl    Layout with its spare groups taken out
 # ==============================================================================
 # Makes a bad input for the floorplan and cell checks: every spare_* cell and
-# net is removed, as in a layout built without spares.
+# net is removed, as in a layout built without spares.  CASE_VIEWS names the
+# script that reads the views of a level with macros.
 
-source flow/common/kit.tcl
+if {[info exists ::env(CASE_VIEWS)]} {
+    source $::env(CASE_VIEWS)
+} else {
+    source flow/common/kit.tcl
+}
 
 read_def $::env(CASE_DEF)
 
