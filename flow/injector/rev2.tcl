@@ -137,7 +137,7 @@ proc spare_is_free {inst} {
 }
 
 # Each function and the spare cells that can make it: the cell, the pins
-# that take each input, and the pins held high by the group's TIEHI.  Pins
+# that take each input, and the pins held high.  Pins
 # that are not named stay on the group's tie net, low.  An AOI or OAI with
 # joined pins, or with an input held at its neutral value, serves as a NOR2
 # or NAND2.
@@ -249,22 +249,32 @@ proc wire_spare {spare inputs output} {
     $inst setDoNotTouch 1
 }
 
-# The group's TIEHI, taken once for every input held high in the group
+# A high net of the group, taken once for every input held high in it: a
+# free INV whose input stays on the group's tie net.  The group's TIEHI is
+# left alone, since it has no input, so a netlist shows it as a cell only
+# once it is wired.
 proc group_high {group} {
     set block [ord::get_db_block]
     set high [$block findNet rev2_${group}_high]
     if {$high ne "NULL"} {
         return $high
     }
-    set tie [$block findInst spare_${group}_tiehix1_0]
-    if {$tie eq "NULL" || ![spare_is_free $tie]} {
-        error "rev2: group $group has no free TIEHI"
+    set inverter ""
+    foreach inst [$block getInsts] {
+        if {[string match spare_${group}_invx2_* [$inst getName]] && [spare_is_free $inst]
+            && [lsearch -exact [lmap entry $::spare_used { lindex $entry 0 }] [$inst getName]] < 0} {
+            set inverter $inst
+            break
+        }
     }
-    use_spare $tie $group TIEHI "inputs held high" 0
+    if {$inverter eq ""} {
+        error "rev2: group $group has no free INV to hold inputs high"
+    }
+    use_spare $inverter $group HIGH "inputs held high" 0
     set high [new_net rev2_${group}_high]
-    $tie setDoNotTouch 0
-    connect $tie H $high
-    $tie setDoNotTouch 1
+    $inverter setDoNotTouch 0
+    connect $inverter Y $high
+    $inverter setDoNotTouch 1
     return $high
 }
 
