@@ -184,6 +184,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The script routes 50 nets again (Specification, section 14.3), and the
+# router rips up about 60 neighbours to clear the violations of its first
+# pass over them
+[[goal]]
+figure = "nets_rerouted"
+max    = 120
+
 # ------------------------------------------------------------------------------
 # Committed abstracts
 # ------------------------------------------------------------------------------
