@@ -14,7 +14,10 @@ Specification* and *sunlight-inj Interface*.  Finding L1 came from the first
 routed top.  The clock changes that followed it (the offsets, the branches
 of the core_clk tree and the shift clock of the transmit muxes) were reviewed
 once more from the statement of work and the specification alone, and
-findings K1 to K3 come from that review.
+findings K1 to K3 come from that review.  Revision 2, a change made in the
+metal layers alone on release 1.1, was reviewed before its layout script was
+written, from the statement of work, the specification and the change's
+plan, and findings E1 to E9 come from that review.
 
 1. Findings
 ===========
@@ -192,7 +195,58 @@ as stated in the row.
 |     |          | No budget for that branch is given.          | registers, inside the 100 ps skew      |                       |
 |     |          |                                              | limit.                                 |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
-
+| E1  | serious  | The BX counter's event gates are shared:     | The layout script moves only the gate  | Equivalence of        |
+|     |          | the and of the event and the run signal also | inputs that serve the counter alone,   | revision 2 (equiv and |
+|     |          | feeds restart_q, and the and of the inverted | found by simulating its cone, and      | rtl) against the      |
+|     |          | event and run also feeds slip_event_q.       | gives the shared hold term an and of   | patched RTL; the      |
+|     |          | Moving those gates to the held enable, as    | its own for the counter's inputs, so   | script's simulation   |
+|     |          | first planned, drops the restart of a BX     | restart_q and slip_event_q keep the    | of each next state    |
+|     |          | reset at 0xFFFF and counts a slip when both  | original nets.                         |                       |
+|     |          | pulses meet at 0xFFFF.                       |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E2  | serious  | The planned held enable depends on the       | The held enable is made from the       | Setup at SS in        |
+|     |          | incrementer's carry into bit 15, which       | or-ripple's prefix of bits 0 to 8 and  | revision 2's sign-off |
+|     |          | settles 548 ps after the edge at SS, and it  | a tree of spares over bits 9 to 15,    | and the run record of |
+|     |          | drives the head of the and-chain of bits 0   | joined last by an AO22, all from the   | release 1.2           |
+|     |          | to 8, which needs it by about 450 ps. Setup  | group nearest the counters             |                       |
+|     |          | misses by 150 to 220 ps.                     | (*Specification*, section 14.3).       |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E3  | moderate | The read strobe runs from apb_psel to        | Bit 1 takes the word 0 decode anded    | Hold in shift mode at |
+|     |          | apb_prdata[1] through two cells and the new  | with bit 0's old next value, which is  | FF in revision 2's    |
+|     |          | AO22. In shift mode the ports are timed      | the read strobe wherever word 0 is     | sign-off              |
+|     |          | against scan_clk, which reaches the read     | read and settles late.                 |                       |
+|     |          | data registers 132 ps later, so hold misses  |                                        |                       |
+|     |          | by 58 to 87 ps at FF.                        |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E4  | moderate | The interface document gives ID 0x534E4A31   | *Interface*, section 10.1, gives both  | +test=saturate on the |
+|     |          | and says every counter wraps, so a           | revisions keyed by the ID value.       | patched RTL           |
+|     |          | testbench written from it expects wrapping.  |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E5  | moderate | The revision 2 bench had no patch, a         | eco/rev2 holds the testbench patch,    | make rev2-source in   |
+|     |          | thirteenth run broke the bench rule of       | make rev2-source fails when a patch is | CI and revision 2's   |
+|     |          | twelve, and the shift-mode run checks the    | missing or does not apply, the         | bench and shift-mode  |
+|     |          | old ID.                                      | saturation run is an extra bench, and  | netlist run           |
+|     |          |                                              | the shift-mode run reads the patched   |                       |
+|     |          |                                              | package.                               |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E6  | minor    | The decodes of the read multiplexer lie      | None needed: slews stay under 260 ps   | Slew in revision 2's  |
+|     |          | 125 um from the group by the read data       | at SS, and setup of pclk has over      | sign-off              |
+|     |          | registers, so two new wires cross the middle | 3 ns to spare.                         |                       |
+|     |          | band.                                        |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E7  | minor    | Every spare cell and tie net is dont_touch,  | The script lifts dont_touch on each    | The layout script's   |
+|     |          | so the rewiring is refused.                  | cell and net it rewires and sets it    | run                   |
+|     |          |                                              | again.                                 |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E8  | minor    | The plan names three inputs of a four-input  | Every spare pin is named with its net  | Equivalence of        |
+|     |          | AO22, and an input left on the tie net reads | in *Specification*, section 14.3, and  | revision 2; the frozen|
+|     |          | 0. The count of rerouted nets is off.        | the script writes the nets it routes   | check's rerouted nets |
+|     |          |                                              | again.                                 |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| E9  | minor    | The west spare groups are said to stand      | The specification now says that they   | The floorplan check's |
+|     |          | 16 um in from the west edge, but their west  | are centred 16 um in from the core's   | spare regions         |
+|     |          | cells are 14.1 um from the die's edge.       | west edge.                             |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 2. Protocol Models
 ==================

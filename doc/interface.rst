@@ -47,7 +47,7 @@ STATUS_LATENCY           200 ns          bound from a counter change to its valu
 HEADER_LATENCY_MAX       30 ns           read slot to header at the PHY port, word delay 0
 HEADER_LATENCY_SPREAD    2.495 ns        largest allowed difference of header latency over frames and resets
 WORD_DELAY_DEPTH         16              largest word delay, a lane parameter (read back from WORD_DELAY_L)
-ID                       0x534E4A31      value of the ID register
+ID                       0x534E4A32      value of the ID register in revision 2 (0x534E4A31 in release 1.1)
 =======================  ==============  ================================================
 
 2. Ports of injector
@@ -531,7 +531,7 @@ The register map is listed below.  L is a link and lane number from 0 to 7.
 =========  ==============  ======  ==========  ======================================================
 Address    Name            Access  Reset       Fields
 =========  ==============  ======  ==========  ======================================================
-0x000      ID              RO      0x534E4A31  [31:0] design identifier
+0x000      ID              RO      see 10.1    [31:0] design identifier and revision
 0x004      CTRL            RW      0x0         [0] play_en, [1] load_en, [2] tag_check_en
 0x008      WINDOW_START    RW      0x0         [11:0] first BX of the window
 0x00C      BX_PRESET       RW      0x0         [11:0] BX loaded by a restart
@@ -548,8 +548,32 @@ Address    Name            Access  Reset       Fields
 
 A write to WINDOW_START, BX_PRESET or OFFSET_L above 3563 stores 3563.  A
 write to WORD_DELAY_L above WORD_DELAY_DEPTH stores WORD_DELAY_DEPTH, so
-writing 31 and reading back gives the depth.  Counters wrap at 2^16.  Bit 8+L
-of STATUS is lane L's cfg_loaded.
+writing 31 and reading back gives the depth.  LOAD_COUNT, TX_SENT_L and
+TX_DROP_L wrap at 2^16.  The two fields of SYNC_COUNT depend on the revision
+(section 10.1).  Bit 8+L of STATUS is lane L's cfg_loaded.
+
+10.1 Revisions
+--------------
+
+The injector exists in two revisions, which software tells apart by the ID
+register.  They differ only in SYNC_COUNT, as listed below.  Every other
+register, port and timing figure of this document holds for both.
+
+==========  ===========  ===========================================================================
+Revision    ID           SYNC_COUNT fields (slips in [15:0], BX resets in [31:16])
+==========  ===========  ===========================================================================
+1.1         0x534E4A31   Each field counts up and wraps from 0xFFFF to 0.
+2           0x534E4A32   Each field counts up to 0xFFFF and holds there until core_rst_n clears it.
+==========  ===========  ===========================================================================
+
+In revision 2 a field at 0xFFFF is not changed by further events, and the
+other field goes on counting.  A BX reset and an orbit marker sampled at the
+same edge give one restart and count one BX reset whatever either count
+holds, so a saturated field never changes the restart.  SYNC_COUNT is read
+from the status snapshot, so a field that reaches 0xFFFF reads so within
+STATUS_LATENCY, and both fields read 0 within STATUS_LATENCY after
+core_rst_n ends.  The ID register has no reset dependence and reads its
+value in the first APB cycle after presetn ends.
 
 11. Configuration and Status Transfers
 ======================================
@@ -598,6 +622,8 @@ ttc pulse during or just after core_rst_n                 Section 4.
 BX reset or slip at any slot                              Section 6.3, which covers a restart between the two writes of a
                                                           pair and between the two reads of a frame.
 BX reset and orbit marker at the same edge                One restart, BX reset counted, no slip.
+BX reset or slip with its SYNC_COUNT field at 0xFFFF      Revision 2: the restart happens and the field holds 0xFFFF.
+                                                          Release 1.1: the field wraps to 0.
 two restarts a few edges apart                            Each takes effect at its own edge plus TTC_LATENCY.
 orbit marker after a restart                              Expected at the restart edge plus ORBIT_EDGES, never a slip there.
 core configuration write while playing                    Applied at a crossing boundary.  Order of several writes is free.

@@ -162,9 +162,10 @@ The groups stand where late fixes are expected to land, as listed below.  The
 lane's units have no fixed place, so the lane's groups are centred on the
 registers of each unit as a trial placement, the same as the real one,
 leaves them, and each must lie within 20 um of those registers on the
-final placement.  Groups keep 10 um off a lane's north and south edges and
-16 um in from the top's west edge, because those rows hold the port buffers
-and the clock entries.
+final placement.  Groups keep 10 um off a lane's north and south edges, and the top's west
+groups are centred 16 um in from the core's west edge, their west cells
+14.1 um from the die's edge, because those rows hold the port buffers and
+the clock entries.
 
 =====  ======================  ======  ==================================================================
 Level  Region                  Groups  Placement
@@ -999,3 +1000,126 @@ with a load wait of 6 edges, with the pair decided 3 edges ahead and with an orb
 check that ignores pending restarts.  The state counts and run times are given
 in *sunlight-inj Slot Scheduler Murphi Models*, section 2, and the full list
 of what the models leave out in its section 3.
+
+14. Revision 2
+==============
+
+14.1 Change
+-----------
+
+Revision 2 changes the two fields of SYNC_COUNT so that they saturate.  In
+release 1.1 the slip count in bits 15:0 and the BX reset count in bits 31:16
+count up and wrap at 2^16.  A monitor that reads SYNC_COUNT once per fill
+cannot tell a wrap from a quiet link, so from revision 2 each field stops at
+0xFFFF and holds there until core_rst_n.  LOAD_COUNT, TX_SENT_L and TX_DROP_L
+keep wrapping, and the lanes are not changed.  The ID register reads
+0x534E4A32 in revision 2, against 0x534E4A31 in release 1.1, so that software
+can tell the two apart.  Ports, clocks, modes, constraints, the lane and its
+views are those of release 1.1.
+
+14.2 How It Is Made
+-------------------
+
+The change is made in the metal layers alone, on the routed release 1.1 top,
+as a block going to tape-out would take it.  The RTL, testbench, constraints
+and layout scripts of release 1.1 stay as they are, so that make still
+rebuilds its databases.  The RTL and testbench changes are patches in
+eco/rev2, which make applies to a copy under build/rev2 (make rev2-source).
+The layout change is a script on the routed database of release 1.1.  It
+finds the registers, the nets and the nearest free spare cells by query and
+by simulating the logic cones of the netlist, rewires spares, and routes
+only the nets that it touched.  No cell is added, removed, moved or resized.
+A hold or slew fix on a new net uses a spare buffer.  Revision 2 has its own
+sign-off configuration with the limits of the top, a frozen table that holds
+every base layer, the placement, the clock tree, the ports, the pins and the
+outline to release 1.1, and goals of no added, removed, moved or resized
+cell.
+
+14.3 Gate-Level Plan
+--------------------
+
+Each counter bit holds only an inverted output, and synthesis built each
+counter as an incrementer whose enable is the registered event (bx_reset_q
+or slip_event_q).  Bits 0 to 8 take their toggles from an and-chain that
+starts at the event, and bits 9 to 15 from an or-ripple of the inverted
+outputs and a hold term of the inverted event and the run signal.  The
+hold term is shared with the restart and slip logic, which must keep the
+unsaturated event.
+
+Saturation needs a held enable, the event while the count is below 0xFFFF,
+at the head of the and-chain and, through an and with the run signal, in
+place of the hold term.  The head of the chain leaves about 340 ps of
+logic to the data pins of bits 0 to 8, so the held enable must settle about
+450 ps after the clock edge at SS.  The incrementer's own carry into bit 15
+settles 550 ps after the edge, which was the first plan and missed setup by
+190 to 400 ps.  The held enable is therefore made as listed below, from the
+longest prefix of the or-ripple that is no deeper than a tree of the same
+bits (bits 0 to 8, four cells deep) and a tree over bits 9 to 15.  P is the
+prefix, high unless bits 0 to 8 are all ones, and QN is a bit's inverted
+output.
+
+==========  ==================================  ====================================================
+Net         Function                            Spare
+==========  ==================================  ====================================================
+A, B, C     q9 & q10, q11 & q12, q13 & q14      NOR2 of the inverted outputs, or an AOI or OAI that
+                                                serves as one
+D           !(A & B)                            NAND2, or an OAI21 with joined pins
+F           !D & q15                            NOR2 of D and QN15
+X           !(F & C), low when bits 9 to 15     NAND2
+            are all ones
+held        event & (P | X)                     AO22 of (P, event) and (X, event)
+held_n      !held                               INV
+held_n_and  held_n & run                        AO22 with its second pair left tied low
+==========  ==================================  ====================================================
+
+The prefix and the tree both settle about 650 ps after the edge at SS, and
+the AO22 joins them last.  Which gate inputs move to the held enable is
+found by simulating the counter's cone: every input that reads the event,
+its inverse or the hold term is moved at first, and each is then put back
+in turn, the one with the most of the counter's logic behind it first,
+wherever the next state still saturates.  This keeps the shared hold term
+and the event broadcast of the BX counter on the original nets, so the
+restart and slip logic are unchanged.  The BX counter moves the head of its
+chain and nine hold-term inputs, the slip counter the head of its chain and
+the input of its hold term.
+
+The ID changes in bits 0 (1 to 0) and 1 (0 to 1) of word 0.  The read data
+registers apb_prdata[0] and [1] take their next value from a read
+multiplexer in which word 0 has no net of its own, but the decodes of
+word[9:2] not zero and word[1:0] not zero both exist.  Bit 1 takes the word
+0 decode anded with bit 0's old next value, which is the read strobe
+wherever word 0 is read.  The read strobe itself runs from apb_psel through
+two cells only and would miss hold in shift mode at FF by 60 to 90 ps,
+where the ports are timed against scan_clk.
+
+==========  ==================================  ====================================================
+Net         Function                            Spare
+==========  ==================================  ====================================================
+word0       !(high | low), word 0 decoded       NOR2 of the two decodes
+bit1        old bit 1 | (word0 & old bit 0)     AO22 (word0, old bit 0, old bit 1, old bit 1)
+bit0_n      !((high | low) & old bit 0)         OAI21 (high, low, old bit 0)
+bit0        old bit 0 & !word0                  INV
+==========  ==================================  ====================================================
+
+The spares are the nearest free cells of each kind: the read-bus group
+above the slot scheduler for every gate of both counters on their critical
+paths, the next read-bus group to the west for the BX counter's and, and
+the group of the timing inputs on the west strip for the read data.  An
+AOI or OAI that serves as a NOR2 or NAND2 has joined pins, or an input held
+high by a free INV of its group whose input stays on the tie net.  The
+group's TIEHI is not used for this, because it has no input and so stands
+in the release 1.1 netlist as a cell with no connection.  The script lists
+every spare it used with its group and its distance from the farthest
+register it serves, and the nets it routed again.  It touches 50 nets: 22
+new nets (21 gate outputs and the high net), 25 existing nets that gain or
+lose a pin (the inverted outputs of bits 9 to 15 of both counters, both
+prefixes, the three event nets, the shared hold term, the run signal, both
+decodes and both old next values of the read data), and the tie net of each
+of the three groups used.
+The router may rip up a few neighbouring nets to clear its own violations,
+and the sign-off configuration of revision 2 bounds the count of rerouted
+nets to allow for them.
+
+The counters' paths and the read data's hold are timed at sign-off in both
+modes at SS and FF, with the rest of the layout.  Release 1.1's figures and
+those of revision 2 are compared in the run record of release 1.2.
