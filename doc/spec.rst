@@ -721,10 +721,38 @@ presetn                                             async, pclk      reset      
 ==================================================  ===============  ==============  ==========
 
 Synchronizers are the sync_bit wrapper, two plain flip-flops named stage1_q
-and stage2_q with no reset, so the first stage feeds only the second.  A
-qualified word is sampled only while its synchronized request or pointer says
-that it is stable.  The ttc inputs are synchronous to core_clk, with 490 ps of
-input delay, and are not crossings.
+and stage2_q with no reset, so that in the RTL the first stage feeds only the
+second.  In the netlist most first stages also drive the scan input of the
+next flop of their chain.  A qualified word is sampled only while its
+synchronized request or pointer says that it is stable.  The ttc inputs are
+synchronous to core_clk, with 490 ps of input delay, and are not crossings.
+
+9.3 Synchronizer Placement
+--------------------------
+
+The resolution time of a synchronizer is the setup slack at SS of the path
+from its first stage to its second, and every picosecond of wire and
+buffering between the stages is taken from it.  The two stages of a
+synchronizer are therefore placed within 10 um of each other, Manhattan
+between cell centres, and the path between them holds at most the one
+inverter or buffer that synthesis puts there.  In core_clk that path takes
+at most 30 ps at SS with its derate, and in tx_clk and pclk at most 500 ps.
+The layouts of release 1.1 break the rule in the lane's read-pointer
+synchronizer (stages up to 33.3 um apart, 54.6 ps between them) and in the
+top's loaded flags of lanes 4 to 7, whose first stages placement put in the
+channels between the lanes, up to 230.1 um and 328.4 ps from their second
+stages.  Revision 2 is made in the metal layers alone and cannot move them,
+so the rule binds from the next full layout.
+
+The resolution time left in core_clk at SS is 642 to 721 ps on release 1.1.
+A circuit simulation of the kit's SDFHx1 at SS, made outside the flow,
+gave a resolution time constant of about 21 ps, and with the read pointers'
+change rate that puts the mean time between failures of all core_clk
+synchronizers together below one year at SS and 100 C.  The figure is an
+estimate, and it is not improved enough by placement alone: even stages
+side by side leave about 720 ps, where about 760 ps would be needed for a
+hundred years.  A third stage in the core_clk synchronizers is the change
+that closes it, and it is left to the next full release.
 
 10. Main Sizes and Margins
 ==========================
