@@ -63,3 +63,11 @@ lane-signoff-5,lane,signoff,90.1,0.0,8.3,0,0,2303.1,12211,203,23.4,f421dc1
 injector-signoff-7,injector,signoff,98.9,0.0,10.8,0,0,5969.8,44705,580,66.8,f421dc1
 lane-release-2,lane,release,90.1,0.0,8.3,0,0,2303.1,12211,203,23.4,f421dc1
 injector-release-2,injector,release,98.9,0.0,10.8,0,0,5969.8,44705,580,66.8,f421dc1
+injector-rev2-4,injector,eco,-402.3,-4589.8,10.8,,0,,44705,580,66.8,fbf2e47
+injector-rev2-5,injector,eco,-189.6,-911.9,10.8,,0,,44705,580,66.8,fbf2e47
+injector-rev2-6,injector,eco,-302.6,-3636.2,10.8,,0,,44705,580,66.8,fbf2e47
+injector-rev2-7,injector,eco,-729.8,-9909.0,10.8,,0,,44705,580,66.8,fbf2e47
+injector-rev2-8,injector,eco,-29.9,-29.9,10.8,,0,,44705,580,66.8,fbf2e47
+injector-rev2-10,injector,eco,15.1,0.0,10.8,,0,,44705,580,66.8,9540947
+injector-rev2-signoff-1,injector,signoff,16.6,0.0,10.8,0,0,6036.5,44705,580,66.8,9540947
+injector-rev2-11,injector,eco,15.5,0.0,10.8,,0,,44705,580,66.8,a8a683a
