@@ -28,6 +28,19 @@ checkout of commit f421dc1 the sign-off command passes on both levels, in
 the runs of make signoff and with its release bars, and so do the own
 checks.
 
+Release 1.2 is revision 2 of the top (*sunlight-inj Specification*,
+section 14): SYNC_COUNT's fields saturate at 0xFFFF and ID reads
+0x534E4A32.  It is made in the metal layers alone on the routed top of
+release 1.1, so its outline, pins, pin order, power grid, placement, clock
+tree and every base layer are those of release 1.1, as the frozen check of
+its sign-off shows, and the lane and its views are unchanged.  Its timing
+models (views/injector_rev2) hold the same 4,154 arcs as those of release
+1.1.  The internal minimum period of core_clk in the SS model rises from
+782.1 to 875.6 ps, along the counters' new enables, the APB inputs' setup
+and hold constraints move by up to 1.2 ps, and every other figure by at
+most 0.75 ps.  Unless a figure below names release 1.2, it holds for both
+releases.
+
 2. Outline and Pins
 ===================
 

@@ -1151,3 +1151,26 @@ nets to allow for them.
 The counters' paths and the read data's hold are timed at sign-off in both
 modes at SS and FF, with the rest of the layout.  Release 1.1's figures and
 those of revision 2 are compared in the run record of release 1.2.
+
+14.4 Tests
+----------
+
+The testbench patch changes the expected ID, so every run that reads ID
+checks the new value, and adds the run +test=saturate.  It reads ID in the
+first pclk cycle after presetn, drives BX resets on every second core_clk
+edge and an orbit marker at a wrong phase on each edge between, 66,335 and
+65,935 events in all, and checks through APB that each field counts
+exactly to 0xFFFF, holds there through further events and later status
+snapshots while the other field goes on, reads 0xFFFFFFFF during a
+core_rst_n of RESET_MIN and 0 after it, and counts again from there.  It
+takes 123 us of simulated time, about 3 s in two-state simulation, and it
+fails on the release 1.1 RTL at the ID and at the wrap.
+
+The run is an extra bench of revision 2's sign-off configuration, so it
+runs on the patched RTL and counts for coverage and mutants, but not on
+the netlists, where 132,000 pulses would take minutes for each start
+state, and not with the release bars.  The netlist is held to the patched
+RTL by equivalence.  The sign-off mutant draw put no mutant on the changed
+lines.  Ten mutants of those lines made by hand in a copy, outside the
+repository's checks, were each caught by +test=saturate, and seven of them
+pass every other run.
