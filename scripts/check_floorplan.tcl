@@ -606,9 +606,10 @@ proc loads {net} {
 }
 
 # Faults of a spare in use: an input floating or on an undriven net, every
-# input on a tie, an output open, on a tie net or on a net with a second
+# input on a tie (unless the list names it a constant, HIGH, whose input
+# stays tied low), an output open, on a tie net or on a net with a second
 # driver
-proc used_spare_faults {inst} {
+proc used_spare_faults {inst {function ""}} {
     set faults {}
     set inputs 0
     set tied 0
@@ -636,7 +637,11 @@ proc used_spare_faults {inst} {
             lappend faults "$pin drives [$net getName] with [drivers $net] drivers"
         }
     }
-    if {$inputs > 0 && $tied == $inputs} {
+    if {$function eq "HIGH"} {
+        if {$tied != $inputs} {
+            lappend faults "[$inst getName] holds inputs high but its input is not on its tie net"
+        }
+    } elseif {$inputs > 0 && $tied == $inputs} {
         lappend faults "[$inst getName] has every input on a tie net"
     }
     return $faults
@@ -696,7 +701,7 @@ if {[info exists target(spare_groups)]} {
                 lappend cell_faults "[$inst getName] [$inst getPlacementStatus]"
             }
             if {[dict exists $in_use [$inst getName]]} {
-                lappend use_faults {*}[used_spare_faults $inst]
+                lappend use_faults {*}[used_spare_faults $inst [lindex [dict get $in_use [$inst getName]] 2]]
                 dict incr use_count "$region used"
                 continue
             }
