@@ -71,3 +71,8 @@ injector-rev2-8,injector,eco,-29.9,-29.9,10.8,,0,,44705,580,66.8,fbf2e47
 injector-rev2-10,injector,eco,15.1,0.0,10.8,,0,,44705,580,66.8,9540947
 injector-rev2-signoff-1,injector,signoff,16.6,0.0,10.8,0,0,6036.5,44705,580,66.8,9540947
 injector-rev2-11,injector,eco,15.5,0.0,10.8,,0,,44705,580,66.8,a8a683a
+lane-signoff-6,lane,signoff,90.1,0.0,8.3,0,0,2326.4,12211,203,23.4,cb4269b
+injector-signoff-8,injector,signoff,98.9,0.0,10.8,0,0,6036.5,44705,580,66.8,cb4269b
+injector-rev2-signoff-2,injector,signoff,17.0,0.0,10.8,0,0,6036.5,44705,580,66.8,cb4269b
+lane-release-3,lane,release,90.1,0.0,8.3,0,0,2326.4,12211,203,23.4,cb4269b
+injector-rev2-release-1,injector,release,17.0,0.0,10.8,0,0,6036.5,44705,580,66.8,cb4269b

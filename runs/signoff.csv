@@ -15,6 +15,22 @@ injector,setup_slack_ns,0.098874
 injector,synth_cells,17448
 injector,timed_endpoints,33057
 injector,wire_length_um,1.14914e+06
+injector_rev2,bench_header_latency_ns,17.822
+injector_rev2,bench_payload_bits_per_crossing,512
+injector_rev2,cell_area_um2,6036.54
+injector_rev2,core_area_um2,126286
+injector_rev2,die_area_um2,129388
+injector_rev2,excepted_endpoints,1584
+injector_rev2,exceptions,24
+injector_rev2,header_latency_spread_ns,0.026
+injector_rev2,hold_slack_ns,0.010793
+injector_rev2,max_delays_ns,14.6336
+injector_rev2,period_ns,0.8911
+injector_rev2,power_mw,158.723
+injector_rev2,setup_slack_ns,0.016958
+injector_rev2,synth_cells,17460
+injector_rev2,timed_endpoints,33057
+injector_rev2,wire_length_um,1.14993e+06
 lane,bench_header_latency_ns,17.822
 lane,bench_payload_bits_per_crossing,512
 lane,cell_area_um2,2326.44
