@@ -32,7 +32,8 @@ empty. The release run is described in
 run's figures unless a row names another source. Figures of release 1.1
 that the change could not move are those of its layout, which the release
 run rebuilt exactly. The figures of the sign-off command are in
-[runs/signoff.csv](runs/signoff.csv). Releases 1.1 (commit f421dc1) and
+[runs/signoff.csv](runs/signoff.csv). Commits after cb4269b change only
+the run records and this README. Releases 1.1 (commit f421dc1) and
 1.0 (commit bb1d83a) are recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst) and
 [runs/release-1.0.rst](runs/release-1.0.rst).
