@@ -15,7 +15,7 @@ include tools/xcheck.mk
         check-cells check-cells-negative \
         flat-timing flat-timing-negative flat-timing-unclocked-negative \
         scan-shift scan-shift-negative \
-        xcheck xcheck-negative placed-netlists
+        xcheck xcheck-negative placed-netlists power-levels power-levels-negative
 
 TARGETS_BUILD   := $(BUILD)/targets
 SIGNOFF_THREADS ?= $(THREADS)
@@ -86,7 +86,7 @@ FINAL_MODELS := TOP_MODEL_VIEWS=$(BUILD)/injector/views TOP_MODEL_REFERENCE=$(BU
 signoff-scripts:
 	@status=0; \
 	for check in check-cells scan-shift shift-exit xcheck check-clocks offset-table flat-timing \
-	             model-shift-check model-arcs-compare sync-stages; do \
+	             model-shift-check model-arcs-compare sync-stages power-levels; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -97,7 +97,8 @@ signoff-scripts-negative:
 	             check-clocks-negative offset-table-negative offset-table-committed-negative \
 	             flat-timing-negative flat-timing-unclocked-negative \
 	             model-shift-check-negative model-arcs-compare-negative model-merge-negative \
-	             sync-stages-negative sync-stages-mtbf-negative sync-stages-placement-negative; do \
+	             sync-stages-negative sync-stages-mtbf-negative sync-stages-placement-negative \
+	             power-levels-negative; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts-negative: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -387,3 +388,29 @@ flat-timing-unclocked-negative:
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane_bus\." && \
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     unclocked u_lane[0-7]/u_in\." && \
 	expect_failure $(UNCLOCKED_CHECK) flat-timing-unclocked-negative "^     rule +spare_cells +[1-9][0-9]* top and [1-9][0-9]* lane "
+
+# ------------------------------------------------------------------------------
+# Power of both levels
+# ------------------------------------------------------------------------------
+# Sign-off counts each lane in the top's power with the lane's own run, and
+# only where that run passed on the GDS that the top read: a top run made
+# beside any other lane run counts the lanes at 0 mW.  This check reads both
+# runs' reports and holds the top's figure to eight lanes of the lane's own.
+
+POWER_BUILD := $(TARGETS_BUILD)/power
+POWER_ARGS   = $(SIGNOFF_OUT)/lane/report.json $(SIGNOFF_OUT)/injector/power/instances.tsv signoff/injector.limits.toml
+
+power-levels:
+	@mkdir -p $(POWER_BUILD)
+	$(PYTHON) scripts/power_levels.py $(SIGNOFF_OUT)/injector/report.json $(POWER_ARGS) | tee $(POWER_BUILD)/power_levels.log
+
+# A top report whose levels check failed and whose macro power lacks the lanes
+power-levels-negative:
+	@mkdir -p $(POWER_BUILD)
+	$(PYTHON) tests/cases/power_levels/drop_lanes.py $(SIGNOFF_OUT)/injector/report.json \
+	    $(SIGNOFF_OUT)/lane/report.json $(POWER_BUILD)/no_lanes.json
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(PYTHON) scripts/power_levels.py $(POWER_BUILD)/no_lanes.json $(POWER_ARGS) > $(POWER_BUILD)/negative.log 2>&1; then \
+	  echo "power-levels-negative: the check passed a top without its lanes' power"; exit 1; \
+	fi; \
+	expect_failure $(POWER_BUILD)/negative.log power-levels-negative "the lanes count 0.00 mW"
