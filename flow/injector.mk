@@ -241,7 +241,8 @@ INJECTOR_CHECK := env CHECK_VIEWS=flow/injector/views.tcl CHECK_TARGETS=flow/inj
                   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 INJECTOR_NEGATIVE_CASES := lane_channel_14um:FAIL\ channels.*u_lane3\ to\ u_lane4\ 14 \
-                           strap_on_reserved_track:FAIL\ reserved_tracks.*VDD\ at
+                           strap_on_reserved_track:FAIL\ reserved_tracks.*VDD\ at \
+                           clock_entry_moved:FAIL\ clock_entry.*core_clk\ at\ x
 
 check-floorplan-injector: injector-place
 	CHECK_DEF=$(INJECTOR_BUILD)/place.def $(INJECTOR_CHECK) > $(INJECTOR_BUILD)/check_floorplan.log 2>&1 \

@@ -255,8 +255,8 @@ check-clocks:
 	exit $$status
 
 # One lane register's clock delayed by a chain of delay cells, and a
-# clock-path slew limit of 1 ps; then one lane's tx_clk pin delayed in shift
-# mode
+# clock-path slew limit of 1 ps; then one top register's clock delayed by
+# four delay cells; then one lane's tx_clk pin delayed in shift mode
 check-clocks-negative:
 	@mkdir -p $(CLOCKS_BUILD)/negative
 	$(PYTHON) tests/cases/delay_pin.py $(LANE_FINAL_V) $(CLOCKS_BUILD)/negative/lane.v '^\\u_in\.' CLK 400
@@ -267,7 +267,15 @@ check-clocks-negative:
 	  echo "check-clocks-negative: the check passed a late register clock"; exit 1; \
 	fi; \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew .*u_lane[0-7]/u_in\." && \
+	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew_aim " && \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL clock_slew "
+	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(CLOCKS_BUILD)/negative/injector_late.v '^u_core_cfg\.' CLK 4
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(call flat_env,SS,func,$(CLOCKS_BUILD)/negative/injector_late.v) $(STA) scripts/check_clocks.tcl \
+	    > $(CLOCKS_BUILD)/negative_late.log 2>&1; then \
+	  echo "check-clocks-negative: the check passed a late top register clock"; exit 1; \
+	fi; \
+	expect_failure $(CLOCKS_BUILD)/negative_late.log check-clocks-negative "^FAIL core_clk_insertion_aim "
 	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(CLOCKS_BUILD)/negative/injector.v '^u_lane3$$' tx_clk 8
 	@$(TARGETS_EXPECT_FAILURE); \
 	if $(call flat_env,FF,shift,$(CLOCKS_BUILD)/negative/injector.v) $(STA) scripts/check_clocks.tcl \

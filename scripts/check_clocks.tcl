@@ -13,6 +13,11 @@ set core_lane_limit  600.0
 set tx_limit         350.0
 set tx_skew_limit     80.0
 set core_skew_limit  100.0
+
+# Release 2.1 keeps 35 ps under the two core_clk limits, the largest spread
+# of the tree measured between placements (specification, section 12)
+set core_top_aim      315.0
+set core_skew_aim      65.0
 set shift_lag_early   40.0
 set shift_lag_late   120.0
 set failed 0
@@ -72,6 +77,10 @@ if {$mode eq "func"} {
     lassign [insertion $top_pins] late pin
     verdict core_clk_insertion_top [expr {$late <= $core_top_limit}] \
         [format "%.1f ps at %s, %d registers (limit %.0f)" $late $pin [llength $top_pins] $core_top_limit]
+    if {$corner eq "SS"} {
+        verdict core_clk_insertion_aim [expr {$late <= $core_top_aim}] \
+            [format "%.1f ps (aim %.0f, margin %.1f ps under the limit)" $late $core_top_aim [expr {$core_top_limit - $late}]]
+    }
     lassign [insertion $lane_pins] late pin
     verdict core_clk_insertion_lane [expr {$late <= $core_lane_limit}] \
         [format "%.1f ps at %s, %d registers (limit %.0f)" $late $pin [llength $lane_pins] $core_lane_limit]
@@ -86,6 +95,8 @@ if {$mode eq "func"} {
     lassign [skew $ordinary] spread early late
     verdict core_clk_skew [expr {$spread <= $core_skew_limit}] \
         [format "%.1f ps from %s to %s, %d registers (limit %.0f)" $spread $early $late [llength $ordinary] $core_skew_limit]
+    verdict core_clk_skew_aim [expr {$spread <= $core_skew_aim}] \
+        [format "%.1f ps (aim %.0f, margin %.1f ps under the limit)" $spread $core_skew_aim [expr {$core_skew_limit - $spread}]]
 
     foreach lane $lanes {
         set pins [clock_pins tx_clk$lane u_lane$lane]

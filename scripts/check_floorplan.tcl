@@ -203,6 +203,42 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides $sides
 verdict corner_keepout $corners
 
+# Clock entry on the memory array's centre line, other pins clear of it
+if {[info exists target(clock_entry)]} {
+    lassign $target(clock_entry) port memory tolerance clear
+    set array_x0 {}
+    set array_x1 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $memory} {
+            lappend array_x0 [[$inst getBBox] xMin]
+            lappend array_x1 [[$inst getBBox] xMax]
+        }
+    }
+    if {![llength $array_x0]} {
+        error "check_floorplan: no instance of $memory for the clock entry"
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$array_x0] + [tcl::mathfunc::max {*}$array_x1]) / 2.0 / $micron}]
+    set box    [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set entry  [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set faults {}
+    if {[$box yMax] != [$die yMax] || abs($entry - $centre) > $tolerance} {
+        lappend faults [format "%s at x %.3f um, array centre %.3f um" $port $entry $centre]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $port || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            set other [$bpin getBBox]
+            set x [expr {([$other xMin] + [$other xMax]) / 2.0 / $micron}]
+            if {[$other yMax] == [$die yMax] && abs($x - $entry) < $clear} {
+                lappend faults [format "%s %.3f um from %s" [$bterm getName] [expr {abs($x - $entry)}] $port]
+            }
+        }
+    }
+    verdict clock_entry $faults [format "%s at x %.3f um on the north edge, array centre %.3f um" $port $entry $centre]
+}
+
 # Pins off the supply straps, by the layer's spacing
 set straps {}
 foreach net [$block getNets] {

@@ -73,9 +73,14 @@ if {[llength $port_loads] != 1} {
     error "cts: core_clk reaches [llength $port_loads] cells behind its buffers, not one clock mux"
 }
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core_box [$block getCoreArea]
 foreach inst [concat $port_chain $port_loads] {
-    $inst setLocation [[$block getCoreArea] xMin] $port_y
+    set master [$inst getMaster]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -214,8 +219,9 @@ proc build_branch {name source_net pins {buffers {}}} {
     return [get_full_name $head]/A
 }
 
-# The lanes' branch reaches lane 7, 466 um from the root.  Built from the
-# two strongest buffers only, it took 10 ps less than with the full list.
+# The lanes' branch reaches lanes 0 and 7, about 400 um from the root.
+# Built from the two strongest buffers only, it took 10 ps less than with
+# the full list.
 set lane_head   [build_branch lane_clock   $root_net $lane_pins {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}]
 set memory_head [build_branch memory_clock $root_net $memory_pins]
 set loop_head   [build_branch loop_clock   $root_net $loop_pins]
@@ -271,7 +277,7 @@ proc delay_branch {name head_pin pins aim} {
 # 331.5 and 92.6 ps.  The aims of the scheduled groups then count from the
 # ordinary registers' mean at SS.  A branch that comes out later than its
 # aim is not cut back here: the offset report and the own checks show it.
-set lane_lead 85.0
+set lane_lead 71.0
 lassign [arrivals SS] register_mean lane_mean
 set register_aim [expr {max($register_mean, $lane_mean - $lane_lead)}]
 set register_pins [dict get [offset_groups] registers]
@@ -374,8 +380,9 @@ for {set step 0} {$step < 16} {incr step} {
 # ------------------------------------------------------------------------------
 # Scan clock
 # ------------------------------------------------------------------------------
-# scan_clk reaches the core_clk and pclk muxes on the west edge on one net
-# from the east edge, and a tree on that net alone carries it there.
+# scan_clk reaches the core_clk mux at the north edge and the pclk mux on
+# the west edge on one net from the east edge, and a tree on that net alone
+# carries it there.
 
 # The functional trees are held as they are, or the builder resizes them
 # for the scan clock.

@@ -219,15 +219,42 @@ foreach {lane_pin port_format} {phy_data phy%d_data tx_clk tx_clk%d tx_rst_n tx_
     }
 }
 
-# core_clk enters the west edge level with the channel between the memory
-# rows.  The top's registers lie in three bands, under the load port, in that
-# channel and between the array and the lanes; from there the tree is about
-# as far from each band's east end, and its registers came out 29 ps earlier
-# on estimated wires than with the pin at the lanes' height.
-set channel_y [expr {$south_y + $sram_h + $row_channel / 2}]
-place_pin -pin_name core_clk -layer M4 -location [list 0.25 $channel_y] -pin_size {0.5 0.024} -force_to_die_boundary
-
+# core_clk enters at one of the candidate entries of the specification's
+# section 16.1, each found by query from the floorplan.  Release 2.1 takes
+# the north entry, release 2.0 and earlier the west one.
+#   west   the west edge, level with the channel between the memory rows
+#   north  the north edge, on the array's centre line, among the load port's pins
+#   south  the south edge, in the channel between lanes 3 and 4
+#   north_regs  the north edge, over the middle of the top's registers
+set clock_entry north
 set array_x1  [expr {$array_x0 + $array_w}]
+set channel_y [expr {$south_y + $sram_h + $row_channel / 2}]
+switch $clock_entry {
+    west {
+        place_pin -pin_name core_clk -layer M4 -location [list 0.25 $channel_y] -pin_size {0.5 0.024} \
+            -force_to_die_boundary
+    }
+    north {
+        set entry_x [expr {round(($array_x0 + $array_x1) / 2 / $m5_pitch) * $m5_pitch}]
+        place_pin -pin_name core_clk -layer M5 -location [list $entry_x [expr {$die_h - 0.25}]] -pin_size {0.024 0.5} \
+            -force_to_die_boundary
+    }
+    north_regs {
+        set entry_x [expr {round(150.0 / $m5_pitch) * $m5_pitch}]
+        place_pin -pin_name core_clk -layer M5 -location [list $entry_x [expr {$die_h - 0.25}]] -pin_size {0.024 0.5} \
+            -force_to_die_boundary
+    }
+    south {
+        set west_box [[dict get $lanes 3] getBBox]
+        set east_box [[dict get $lanes 4] getBBox]
+        set entry_x [expr {round(([um [$west_box xMax]] + [um [$east_box xMin]]) / 2 / $m5_pitch) * $m5_pitch}]
+        place_pin -pin_name core_clk -layer M5 -location [list $entry_x 0.25] -pin_size {0.024 0.5} \
+            -force_to_die_boundary
+    }
+    default { error "floorplan: no core_clk entry $clock_entry" }
+}
+puts "floorplan: core_clk enters at $clock_entry"
+
 set lanes_top [expr {$core_y0 + $lane_h}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $array_x0 $array_x1] \
     -pin_names [get_ports {ld_*}]
@@ -235,7 +262,16 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" $lanes_top $core_y1] \
     -pin_names [get_ports {ttc_* apb_* core_rst_n pclk presetn}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $lanes_top $core_y1] \
     -pin_names [get_ports {scan_* test_mode}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The other pins keep 2 um from the core_clk pin on each side.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_x   [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set clock_y   [um [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
+set clock_keep [switch $clock_entry {
+    west    { format "left:%.2f-%.2f" [expr {$clock_y - 2.0}] [expr {$clock_y + 2.0}] }
+    south   { format "bottom:%.2f-%.2f" [expr {$clock_x - 2.0}] [expr {$clock_x + 2.0}] }
+    default { format "top:%.2f-%.2f" [expr {$clock_x - 2.0}] [expr {$clock_x + 2.0}] }
+}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -exclude $clock_keep
 
 # ------------------------------------------------------------------------------
 # Rows and taps

@@ -13,10 +13,14 @@ set target(channel_blocks) {^u_lane\d+$}
 set target(channel_max)    12.0
 
 # Ports by edge, as get_ports patterns
-set target(north) {ld_*}
+set target(north) {ld_* core_clk}
 set target(south) {phy*_data* tx_clk* tx_rst*}
-set target(west)  {ttc_* apb_* core_clk core_rst_n pclk presetn}
+set target(west)  {ttc_* apb_* core_rst_n pclk presetn}
 set target(east)  {scan_* test_mode}
+
+# core_clk enters on the north edge within 0.5 um of the memory array's
+# centre line, with every other pin at least 2 um away
+set target(clock_entry) {core_clk fakeram7_256x256 0.5 2.0}
 
 # Signal and supply metal
 set target(top_layer)    M7
