@@ -84,3 +84,7 @@ lane-signoff-7,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,9573e44
 injector-signoff-9,injector,signoff,100.0,0.0,5.4,0,0,5540.9,41992,580,66.8,9573e44
 lane-release-4,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,9573e44
 injector-release-3,injector,release,100.0,0.0,5.4,0,0,5540.9,41992,580,66.8,9573e44
+lane-signoff-8,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1a5ab6e
+injector-signoff-10,injector,signoff,100.0,0.0,5.4,0,0,5550.6,42126,580,66.8,1a5ab6e
+lane-release-5,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1a5ab6e
+injector-release-4,injector,release,100.0,0.0,5.4,0,0,5550.6,42126,580,66.8,1a5ab6e
