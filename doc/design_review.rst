@@ -23,7 +23,15 @@ before its layout, with concrete cases of the FIFO at its fullest fill, the
 clear handshake after each reset at the minimum length, the header latency
 after each reset, the handshake round trips, the release order of the three
 domains and the scan chains.  The RTL held in every case, and findings S1
-to S5 concern what the change left around it.
+to S5 concern what the change left around it.  Release 2.1, which moves the
+core_clk entry to the north edge, was reviewed from the statement of work,
+the specification and the plan of the change, with the first north layout
+at hand, before the release's layout.  Its cases were the load port's pins
+and budget beside the clock pin, the scan clock mux and the shift lag, the
+scheduled offsets, hold at FF against the hold-buffer budget, the power
+grid near the new entry and the reserved M7 tracks, and what the chip sees.
+The port budget, the shift lag, the offsets, hold and the grid held, and
+findings G1 to G7 come from that review.
 
 1. Findings
 ===========
@@ -285,6 +293,46 @@ as stated in the row.
 |     |          | any STAGES other than 3, so a wrong value    | crossing entries and make sync-stages  | sign-off, make        |
 |     |          | builds silently.                             | fail a core_clk synchronizer with      | sync-stages           |
 |     |          |                                              | fewer than three stages.               |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G1  | serious  | The first north layout placed load port pins | The pin placer now excludes 2 um on    | The floorplan check   |
+|     |          | on the M5 tracks beside core_clk, 48 nm from | each side of the clock pin, and the    | and its               |
+|     |          | it, and 42 pins within 2 um, under the       | floorplan check holds the entry on the | clock_entry_moved     |
+|     |          | flow's own two-track pin spacing.            | array's centre line with no pin within | case                  |
+|     |          |                                              | 2 um.                                  |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G2  | serious  | The north entry's first routed layout missed | Every candidate is judged by the flat  | make check-clocks on  |
+|     |          | both aims of the release: 325.5 ps of        | check on its routed layout             | each try and in the   |
+|     |          | insertion and 76.5 ps of skew at SS, flat.   | (Specification, section 16.2). A miss  | release run           |
+|     |          | The tree stage had compared the placement    | of an aim is listed with its figure    |                       |
+|     |          | estimate with the aims, and the flat figure  | among the release's open items.        |                       |
+|     |          | runs about 23 ps above the flow's latest     |                                        |                       |
+|     |          | register.                                    |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G3  | serious  | No check held the aims: the clock check knew | The clock check reports                | make check-clocks and |
+|     |          | only the limits of 350 and 100 ps, so a      | core_clk_insertion_aim (315 ps, SS)    | check-clocks-negative |
+|     |          | layout at 325.5 and 76.5 ps passed every     | and core_clk_skew_aim (65 ps, SS and   |                       |
+|     |          | check.                                       | FF), and its negative case delays one  |                       |
+|     |          |                                              | top register's clock.                  |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G4  | serious  | The floorplan targets still listed core_clk  | core_clk moves to the north edge's     | The floorplan check   |
+|     |          | on the west edge, so the pin-side check      | list, beside its own clock_entry       | in CI                 |
+|     |          | would fail the north entry.                  | target.                                |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G5  | minor    | Comments of the layout scripts still         | The comments follow the north entry.   | Reading only          |
+|     |          | described the west entry, the 466 um branch  |                                        |                       |
+|     |          | and the lead's release 2.0 figures.          |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G6  | minor    | The top's LEF, the specification's sections  | Each passage is updated from the       | make abstracts, the   |
+|     |          | 2, 3, 3.1 and 6, the integration notes' pin  | release run's layout, and the LEF and  | committed views       |
+|     |          | and clock tables and the offset table        | offset table are regenerated from it.  | check, the offset     |
+|     |          | describe the west entry. The integration     |                                        | table check           |
+|     |          | notes also gave scan_clk at y = 119.00 um,   |                                        |                       |
+|     |          | against 106.51 um in the layout.             |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| G7  | note     | The first north placement had 5,906.0 um2 of | The release run's cell figures are     | The cell and          |
+|     |          | top cells against 5,483.9 um2 in release     | recorded beside release 2.0's.         | floorplan checks      |
+|     |          | 2.0, from the same netlist, within the       |                                        |                       |
+|     |          | utilization target.                          |                                        |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 2. Protocol Models

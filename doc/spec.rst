@@ -68,34 +68,28 @@ its later copy, scan_clk_tx, on the tx_clk port, with a source latency of
 the lane's own timing repair covers the whole window.  The delivered lag of
 every lane is measured at SS and FF (section 12).
 
-The core_clk tree runs from its west-edge port through its mux to the SRAM
-array, the loop registers, the other top registers and the core_clk port of
-every lane.  The port lies level with the channel between the two rows of
-SRAMs, at the middle of the top's registers.  The top's ordinary registers
-have a tree of their own, and the SRAM clock pins, the loop registers and the
-lanes each have a branch of their own from the mux output.  The trees run
-on M6 and M7.  The lanes' registers come last, since their branch is the
-longest and each lane adds about 115 ps at SS inside.  The lane branch
-reaches lane 7's core_clk pin, about 466 um from the port, in about 290 ps
-at SS on the routed layout, so the lanes' registers end near 405 ps.  The
-ordinary registers are delayed until the lanes lead them by 85 ps on the
-placement estimate.
+The core_clk tree runs from its port on the north edge through its mux to
+the SRAM array, the loop registers, the other top registers and the
+core_clk port of every lane.  The port lies on the SRAM array's centre
+line, among the load port's pins, with no other pin within 2 um of it
+(section 16).  The top's ordinary registers have a tree of their own, and
+the SRAM clock pins, the loop registers and the lanes each have a branch of
+their own from the mux output.  The trees run on M6 and M7.  The lanes'
+registers come last, since their branch is the longest and each lane adds
+about 115 ps at SS inside.  The lanes' branch reaches lanes 0 and 7, about
+400 um from the port, so the lanes' registers end near 375 ps at SS.  The
+ordinary registers are delayed until the lanes lead them by the lane lead
+on the placement estimate.
 
-The lead divides the lanes' lateness between the two limits that it binds,
-the top's insertion of 350 ps and the skew of 100 ps.  Each picosecond of
-lead takes about one from the top's insertion and gives about two to the
-skew, because the lanes' routed branch also comes later.  On the routed top
-of revision 3, flat at SS, a lead of 75 ps gave 343.7 ps of insertion and
-71.7 ps of skew, and the lead of 85 ps gives 331.5 and 92.6 ps, which
-leaves 18.5 ps under the insertion limit and 7.4 ps under the skew limit.
-The placements made so far moved the top's insertion by up to 35 ps, and
-the first placement of revision 3 put the lanes 20 ps later than release
-1.1 on the estimate.  Both margins are therefore smaller than that spread,
-and a later placement can break one of the two limits.  A larger margin needs a faster lane branch:
-wires of twice the width read 29 ps faster on the placement estimate but no
-faster once routed and extracted, and the lane's own tree could not be made
-faster than about 115 ps.  The SRAM clock pins and the loop registers are
-clocked early by scheduled offsets (section 6).  Each tx_clkN enters at the south edge under
+The lead divides the lanes' lateness between the two limits that it binds, the
+top's insertion of 350 ps and the skew of 100 ps.  Each picosecond more of
+lead takes about one and a half picoseconds off the top's insertion and adds
+about two and a half to the skew, on the routed top, flat at SS.  The
+placements made so far moved the top's insertion by up to 35 ps, and the
+release aims at that much margin under each limit.  No entry gives it under
+both (section 16), so the lead is set where the two margins come out about
+equal.  The SRAM clock pins and the loop registers are clocked early by
+scheduled offsets (section 6).  Each tx_clkN enters at the south edge under
 lane N and drives only that lane.  The insertion delay targets are 350 ps for
 core_clk at the top's registers, 600 ps at the lanes' core_clk registers and
 350 ps for tx_clk.  Skew is held to 80 ps for tx_clk and to 100 ps for
@@ -116,14 +110,15 @@ regions are listed below, with the sizes derived in section 10.
 ====================================  ==================================================================
 Region                                Contents
 ====================================  ==================================================================
-North edge                            load port pins, input register and beat queue, write data register
+North edge                            load port pins, core_clk entry and mux on the array's centre line,
+                                      input register and beat queue, write data register
 North centre, about 340 x 175 um      SRAM array in two rows of eight, banks mirrored in pairs around
                                       12 um pin channels, pins (M4, left edge) facing the channel
 Pin channels and the row channel      bank gather, loop registers, tag compare, row subtractor, address
                                       and write drivers
 Middle band, about 25 um              slot scheduler counters and read-bus distribution registers
-West strip                            APB slave and registers, ttc inputs, core_clk and pclk entry,
-                                      reset synchronizers
+West strip                            APB slave and registers, ttc inputs, pclk entry, reset
+                                      synchronizers
 East strip                            scan ports and test logic
 South band                            u_lane0 to u_lane7 in lane order with 10 um channels (12 um at
                                       most), PHY, tx_clk and tx_rst ports on their south sides
@@ -180,7 +175,7 @@ leaves them, and each must lie within 20 um of those registers on the
 final placement.  Groups keep 10 um off a lane's north and south edges, and the top's west
 groups are centred 16 um in from the core's west edge, their west cells
 14.1 um from the die's edge, because those rows hold the port buffers and
-the clock entries.
+the pclk entry.
 
 =====  ======================  ======  ==================================================================
 Level  Region                  Groups  Placement
@@ -457,8 +452,8 @@ loop register to the address pins.
 The planned offsets were first -100 ps at SS and -60 ps at FF for the SRAMs,
 and -60 and -35 ps for the loop registers, sized for hold repair at every
 SRAM input.  The first routed top showed that they cannot be built under the
-insertion limit of 350 ps at the top's registers: the clock enters on the
-west edge, and the SRAM branch ends about 270 ps after the port at SS, so an
+insertion limit of 350 ps at the top's registers: the clock then entered on
+the west edge, and the SRAM branch ended about 270 ps after the port at SS, so an
 offset of -100 ps puts the registers near 370 ps; with the offsets asked of
 one tree the registers ended at 486 ps.  At placement, with ideal clocks, the
 write data reach the SRAM inputs at least 57.6 ps after the clock at FF.
@@ -1025,6 +1020,8 @@ tx_clk insertion delay                     350 ps           each tx_clkN port to
 tx_clk skew                                80 ps            lane N's registers, SS and FF                to be measured
 core_clk skew                              100 ps           every core_clk register of both levels       to be measured
                                                             outside the scheduled groups, flat, SS, FF
+core_clk insertion aim of release 2.1      315 ps           as the insertion limit (section 16.3)        to be measured
+core_clk skew aim of release 2.1           65 ps            as the skew limit (section 16.3)             to be measured
 shift lag, tx_clk pin after core_clk pin   40 to 120 ps     each lane's two clock pins in shift mode,    to be measured
                                                             flat, SS and FF
 scheduled offsets                          20 ps of plan,   each member against its group's plan,        to be measured
@@ -1358,3 +1355,132 @@ and read-pointer synchronizers cannot be told apart at the ports.  For all
 six, the crossing entries of the sign-off configurations require three
 stages, and make sync-stages counts the stages and their resolution time on
 the routed design.
+
+16. Release 2.1: Clock Entry
+============================
+
+16.1 Derivation
+---------------
+
+Release 2.1 moves the core_clk port to where its tree is shortest and
+changes neither the RTL nor the testbench.  Releases 1.0 to 2.0 take
+core_clk in on the west edge, level with the channel between the SRAM
+rows.  The lanes' branch then runs about 490 um to lane 7, and the lanes'
+registers, about 115 ps inside each lane, end near 405 ps at SS.  The top's
+ordinary registers are delayed until they are within the lane lead of the
+lanes, which leaves 331.5 ps of insertion against 350 ps and 92.6 ps of
+skew against 100 ps, flat at SS on the routed layout of release 2.0.
+
+Each candidate entry is measured by its Manhattan distance on the release
+2.0 floorplan to the farthest lane core_clk pin, to the farthest ordinary
+top register, to the farthest SRAM clock pin and to the farthest loop
+register.  The delays implied by those distances, listed below, use the
+speeds of the routed release 2.0 tree at SS.  Both start with 75 ps of port
+buffer and clock mux.  The lanes' branch, with few sinks and strong
+buffers, then adds 0.437 ps/um (about 290 ps to lane 7).  The register
+tree, with its gates and its balancing, adds 0.613 ps/um (331.5 ps at the
+latest register).  The SRAM and loop branches are priced like the lanes'
+branch.  The lanes' registers come 115 ps after their pins.
+
+===========================  ===============  ======  ======  ======  ======  ========  =========  =========  ========
+Entry                        Position (um)    Lanes   Regs    SRAMs   Loop    Regs      Lane pins  Lane regs  SRAMs
+                                              (um)    (um)    (um)    (um)    (ps)      (ps)       (ps)       (ps)
+===========================  ===============  ======  ======  ======  ======  ========  =========  =========  ========
+west edge, row channel       0, 222.7         492.2   418.6   426.2   302.5   331.6     290.1      405.1      261.3
+(releases 1.0 to 2.0)
+north edge, array centre     196.7, 328.9     401.6   389.5   335.7   212.0   313.7     250.5      365.5      221.7
+north edge, x = 150 um       150.0, 328.9     448.4   374.8   382.4   258.7   304.7     270.9      385.9      242.1
+south edge, lanes 3 and 4    196.7, 0         280.0   447.6   452.2   130.5   349.4     197.3      312.3      272.6
+south edge, lanes 2 and 3    147.7, 0         329.0   443.5   501.2   179.6   346.9     218.8      333.8      294.0
+west edge, middle band       0, 116.0         385.5   475.2   532.9   211.3   366.3     243.5      358.5      307.9
+east edge, row channel       393.4, 222.7     482.8   480.0   426.2   300.6   369.2     286.0      401.0      261.3
+===========================  ===============  ======  ======  ======  ======  ========  =========  =========  ========
+
+No entry shortens both the register tree and the lanes' branch.  The top's
+registers lie in three bands that span the core from the load port under
+the north edge to the middle band above the lanes, and the lanes lie along
+the south edge.  An entry on the north edge, among the load port's pins,
+is nearest to the registers and the SRAM clock pins, and an entry in the
+channel between lanes 3 and 4 is nearest to the lanes.  The west and east
+entries and the north entry over the load port's middle lie between the
+two.  The skew limit couples the two trees.  The lanes come about 115 ps
+after their pins, and the top's registers may lead the lanes by at most the
+skew limit less their own spread.  An entry that makes the lanes early thus
+leaves the register tree as it is, and one that makes the register tree
+short delays it to the lanes.
+
+16.2 Choice
+-----------
+
+Each candidate that the derivation left open was laid out by the flow, and
+the tree-stage figures decided which were routed.  The table below gives
+the mean arrival of the ordinary top registers and the lanes' registers at
+the tree stage, on the placement estimate at SS, and the flat figures of
+the routed layout from the own clock check at SS, with sign-off's
+parasitics of the top and the lane of release 2.0.
+
+=====================================  =================  =================  ====================
+Layout                                 Tree stage:        Routed, flat at    Margins under
+                                       registers / lanes  SS: insertion /    350 / 100 ps
+                                       (ps)               skew (ps)          (ps)
+=====================================  =================  =================  ====================
+west, lead 85 ps (release 2.0)         296.7 / 380.9      331.5 / 92.6       18.5 / 7.4
+south, lanes 3 and 4, lead 85 ps       297.1 / 317.3      346.3 / 38.6       3.7 / 61.4
+north, lead 85 ps, first placement     276.8 / 350.8      325.5 / 76.5       24.5 / 23.5
+north, lead 85 ps                      270.4 / 357.2      307.4 / 91.1       42.6 / 8.9
+north, lead 71 ps                      279.0 / 350.7      316.5 / 79.0       33.5 / 21.0
+north, lead 63 ps                      294.8 / 351.8      329.8 / 58.7       20.2 / 41.3
+north, lead 63 ps, tree skew 20 ps     294.9 / 355.2      326.9 / 67.8       23.1 / 32.2
+=====================================  =================  =================  ====================
+
+The south entry takes the lanes' registers about 60 ps earlier and leaves
+them before the top's, so the skew drops to 38.6 ps, but the register tree
+must then climb the whole array to the load port, and the insertion comes
+out within 4 ps of its limit.  The north entry shortens the register tree
+and the lanes' branch alike, and the lead then divides the gain between the
+two limits.  The first north placement had the load port's pins on the
+clock pin's neighbouring tracks.  With the 2 um keep-out the placement
+changed, and on that placement the lead was varied.  A register tree built
+to 20 ps of skew in place of 35 ps had two more levels and gained nothing.
+The sum of the two margins stays near 55 ps on every north layout, against
+the 70 ps that both aims need, because the lanes end about 115 ps after
+their pins and the register tree spans the whole core.  The registers are
+delayed in steps of one buffer, about 13 ps at the flat latest register,
+so a lead of 68 ps built the same tree as 63 ps.  Release 2.1 takes the
+north entry with a lead of 71 ps, whose smaller margin (21.0 ps, skew) is
+the larger of the two steps, and whose insertion of 316.5 ps is within
+1.5 ps of its aim.
+
+16.3 Targets
+------------
+
+The tree has moved by up to 35 ps between placements of the same netlist,
+as the top's insertion did over the seven placements of release 1.1 and the
+lanes' registers did between the first placements of revision 3.  Release
+2.1 therefore aims at 35 ps under each limit of the statement of work, flat
+over the two levels on the routed layout:
+
+==================================================  ========  ==========================================
+Aim                                                 Value     Measured over
+==================================================  ========  ==========================================
+core_clk insertion, top registers                   315 ps    from the core_clk port, flat, SS
+core_clk skew outside the scheduled groups          65 ps     every core_clk register of both levels,
+                                                              flat, SS and FF
+==================================================  ========  ==========================================
+
+The own clock check reports both aims beside the limits.  Every other
+target of section 12 holds unchanged.  An aim that the release misses is
+listed with its figure among the open items of the release, while the
+limits themselves must hold.
+
+16.4 Layout and Hand-off
+------------------------
+
+The floorplan places core_clk on M5 at the grid point nearest the array's
+centre line, x = 196.716 um on the north edge, and keeps every other pin
+2 um away on either side.  The floorplan check holds the pin within 0.5 um
+of the array's centre and the other pins clear of it.  The clock mux and
+the port's buffer stand next to the port, under the north edge, and the
+tree keeps the branches of release 2.0.  The lane and its views are
+unchanged.  The top's LEF, *sunlight-inj Integration Notes* and the offset
+table give the new entry.
