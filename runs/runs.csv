@@ -88,3 +88,10 @@ lane-signoff-8,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1a5ab6e
 injector-signoff-10,injector,signoff,100.0,0.0,5.4,0,0,5550.6,42126,580,66.8,1a5ab6e
 lane-release-5,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1a5ab6e
 injector-release-4,injector,release,100.0,0.0,5.4,0,0,5550.6,42126,580,66.8,1a5ab6e
+injector-entry-1,injector,eco,46.4,0.0,7.2,,,,,,,1a5ab6e
+injector-entry-2,injector,eco,93.8,0.0,10.1,,,,,,,1a5ab6e
+injector-entry-3,injector,eco,98.2,0.0,6.5,,,,,,,1a5ab6e
+injector-entry-4,injector,eco,108.9,0.0,11.8,,,,,,,1a5ab6e
+injector-entry-5,injector,eco,98.3,0.0,9.2,,,,,,,1a5ab6e
+injector-entry-6,injector,eco,92.9,0.0,8.8,,,,,,,0063bd8
+injector-entry-7,injector,eco,108.9,0.0,11.8,,,,,,,0063bd8
