@@ -269,7 +269,7 @@ check-clocks-negative:
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew .*u_lane[0-7]/u_in\." && \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL core_clk_skew_aim " && \
 	expect_failure $(CLOCKS_BUILD)/negative.log check-clocks-negative "^FAIL clock_slew "
-	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(CLOCKS_BUILD)/negative/injector_late.v '^u_core_cfg\.' CLK 4
+	$(PYTHON) tests/cases/delay_pin.py $(TOP_FINAL_V) $(CLOCKS_BUILD)/negative/injector_late.v '^\\u_core_cfg\.' CLK 4
 	@$(TARGETS_EXPECT_FAILURE); \
 	if $(call flat_env,SS,func,$(CLOCKS_BUILD)/negative/injector_late.v) $(STA) scripts/check_clocks.tcl \
 	    > $(CLOCKS_BUILD)/negative_late.log 2>&1; then \
