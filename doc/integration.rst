@@ -15,21 +15,20 @@ west to east.  It is built in ASAP7 for a core_clk period of 891.1 ps at SS
 straps on M7, and to the views of section 9.  What is seen at the ports is
 specified in *sunlight-inj Interface*.
 
-Release 2.0 is revision 3 of both levels, laid out again from its RTL
-(*sunlight-inj Specification*, section 15).  Its figures come from the
-release build of commit 9573e44 and its sign-off runs, named in
-runs/release-2.0.rst, where a figure names release 2.0.  Both levels pass
-sign-off, but release 2.0 is not signed off: the project's flat timing of
-both levels misses hold by 6.8 ps at three of the top's outputs in shift
-mode at FF, and the clock margins are smaller than planned (README).  In those runs the top holds 41,992 placed
-function cells of its own and 580 spare cells (5,540.9 um2 in all), each
-lane 12,306 and 232 (2,344.1 um2), and the top draws 141.6 mW at SS on the
-workload run.  The outline, the pins, the power grid and the macro places
-are those of release 1.0, since the floorplan and grid scripts did not
-change, so the figures that name the layout of commit 4db05ab still
-describe them.  The figures that name release 1.1 describe that release;
-releases 1.1 and 1.2 are recorded in runs/release-1.1.rst and
-runs/release-1.2.rst, and each builds from its own commit.
+Release 2.1 is revision 3 of both levels with the core_clk entry moved to
+the north edge (*sunlight-inj Specification*, sections 15 and 16).  Its
+figures come from the release build of commit 44f2d05 and its sign-off
+runs, named in runs/release-2.1.rst, where a figure names release 2.1.  In
+those runs the top holds 45,014 placed function cells of its own and 580
+spare cells (5,869.9 um2 in all), each lane 12,306 and 232 (2,344.1 um2),
+and the top draws 158.3 mW at SS on the workload run, the eight lanes'
+16.5 mW included.  The lane is that of release 2.0.  The outline, the power
+grid and the macro places are those of release 1.0, since the floorplan and
+grid scripts place them as before, so the figures that name the layout of
+commit 4db05ab still describe them.  The pins of release 2.1 are those of
+section 2.2.  Release 2.0 (commit 1a5ab6e) took core_clk in on the west
+edge, and releases 1.1, 1.2 and 2.0 are recorded in runs/, each building
+from its own commit.
 
 2. Outline and Pins
 ===================
@@ -57,16 +56,17 @@ metal                signals and supply on M1 to M7, nothing on M8 or above
 The 1,088 signal pins are listed below by edge.  They are on M5 at the north
 and south edges and on M4 at the west and east edges, each a 24 nm wide
 rectangle reaching in from the die edge, 0.5 um long for core_clk and the
-south pins and 84 nm long for the others (layout of commit 4db05ab).  The
+south pins and 84 nm long for the others (layout of release 2.1).  The
 edges are those planned in *sunlight-inj Specification*, section 3.
 
 =====  =====  =========================================================  ====  ======================
 Edge   Layer  Ports                                                      Pins  Position (um)
 =====  =====  =========================================================  ====  ======================
-north  M5     ld_valid, ld_addr[11:0], ld_data[255:0], ld_ready          270   x = 152.5 to 229.5
+north  M5     core_clk, ld_valid, ld_addr[11:0], ld_data[255:0],         271   x = 151.1 to 219.2
+              ld_ready
 south  M5     phy0_data[79:0] to phy7_data[79:0], tx_clk0 to tx_clk7,    656   below each lane
               tx_rst0_n to tx_rst7_n                                           (section 2.3)
-west   M4     core_clk, core_rst_n, pclk, presetn, ttc_orbit,            87    y = 103.7 to 326.7
+west   M4     core_rst_n, pclk, presetn, ttc_orbit,                      86    y = 103.7 to 326.7
               ttc_bx_reset, apb_psel, apb_penable, apb_pwrite,
               apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0],
               apb_pready, apb_pslverr
@@ -74,9 +74,11 @@ east   M4     scan_clk, scan_en, test_mode, scan_in[35:0],               75    y
               scan_out[35:0]
 =====  =====  =========================================================  ====  ======================
 
-core_clk enters the west edge at y = 222.68 um, level with the channel
-between the SRAM rows, and pclk at y = 109.02 um.  scan_clk enters the east
-edge at y = 119.00 um.
+core_clk enters the north edge at x = 196.72 um, on the SRAM array's
+centre line among the load port's pins, and no other pin lies within 2 um
+of it.  Releases 1.0 to 2.0 took it in on the west edge at y = 222.68 um.
+pclk enters the west edge at y = 104.32 um and scan_clk the east edge at
+y = 112.86 um.
 
 2.3 Lanes and Their PHY Pins
 ----------------------------
@@ -107,19 +109,19 @@ u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
 The four clock families are listed below with the planned periods and
 uncertainties of *sunlight-inj Specification*, section 2, and the measured
 clock arrival at the registers that each one clocks.  The mean arrivals at
-the top's registers come from run injector-signoff-7, and the latest
-arrivals at the lanes' registers from the own checks of release 1.1, which
-time both levels flat.
+the top's registers come from run injector-signoff-11 of release 2.1, and
+the latest arrivals at the lanes' registers from the own checks of release
+2.1, which time both levels flat.
 
 ==========  ============  ========  ==========  ==========================  =========================
 Clock       Port          Period    Setup unc.  Registers                   Arrival, SS and FF (ps)
 ==========  ============  ========  ==========  ==========================  =========================
-core_clk    west edge     891.1 ps  26.7 ps     top registers               294.2 and 193.8
-                                                lane registers (latest)     391.1 and 270.9
-tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        196.0 to 201.4 and
-            under lane N                                                    125.5 to 128.0
-pclk        west edge     10 ns     300 ps      APB slave and registers     319.4 and 217.6
-scan_clk    east edge     10 ns     300 ps      top registers, shift only   474.9 and 329.0
+core_clk    north edge    891.1 ps  26.7 ps     top registers               280.7 and 184.0
+                                                lane registers (latest)     374.7 and 257.8
+tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        222.2 to 223.7 and
+            under lane N                                                    141.1 to 142.0
+pclk        west edge     10 ns     300 ps      APB slave and registers     289.9 and 197.7
+scan_clk    east edge     10 ns     300 ps      top registers, shift only   453.0 and 314.0
 ==========  ============  ========  ==========  ==========================  =========================
 
 Hold uncertainty is 8 ps for all clocks.  In shift mode scan_clk clocks the
@@ -168,13 +170,13 @@ their last cells, and the tx_clk pin must lag by 40 to 120 ps at SS and FF
 cover that window with scan_clk_tx on tx_clk 80 ps after scan_clk on
 core_clk and 40 ps more uncertainty between the two.
 
-In the layout of commit 4db05ab the core_clk mux lies 2.3 um in from the
-west edge and the pclk mux 25.8 um, each at the height of its port.  Each
-transmit mux lies in the channel beside its lane, 20.1 to 22.8 um from its
-port, and each AND gate 1.1 to 1.9 um north of its lane's core_clk pin.  In
-the own checks of release 1.1 the lag is 93.4 to 95.7 ps at SS and 60.2 to
-62.5 ps at FF, and the flat timing of both levels meets hold in shift mode
-by 30.7 ps at SS and 12.0 ps at FF.
+In the layout of release 2.1 the core_clk mux stands beside its port in the
+core row nearest the north edge, 0.2 um east of the pin, and the pclk mux
+26.0 um in from the west edge at its port's height.  Each AND gate lies 1.2
+to 2.2 um north of its lane's core_clk pin.  In the own checks of release
+2.1 the lag is 92.1 to 95.8 ps at SS and 59.2 to 62.8 ps at FF, and the flat timing of both
+levels meets hold in shift mode by 27.5 ps at SS and misses it by 5.9 ps
+at FF at two scan outputs driven from lane 7 (README, open items).
 
 4. Resets
 =========
@@ -374,18 +376,20 @@ at SS are listed below.  They are static, with ideal supplies at each level's
 supply pins, so the chip's drop up to the top's M7 straps is not
 included.
 
-=====  ======  =====  ===============  ========================================  ==================
+=====  ======  =====  ===============  ========================================  ===================
 Level  Limit   Rail   Drop             Worst place                               Run
-=====  ======  =====  ===============  ========================================  ==================
-top    2.0%    VDD    0.85% (5.37 mV)  repair buffer at 148.7, 316.2 um          injector-signoff-7
-top    2.0%    VSS    0.87% (5.46 mV)  SRAM clock buffer at 63.7, 129.1 um       injector-signoff-7
-lane   1.0%    VDD    0.18% (1.14 mV)  core_clk leaf buffer at 3.2, 99.1 um      lane-signoff-5
-lane   1.0%    VSS    0.18% (1.14 mV)  core_clk leaf buffer at 3.2, 98.8 um      lane-signoff-5
-=====  ======  =====  ===============  ========================================  ==================
+=====  ======  =====  ===============  ========================================  ===================
+top    2.0%    VDD    0.78% (4.89 mV)  SRAM clock buffer at 150.8, 128.8 um      injector-signoff-11
+top    2.0%    VSS    0.73% (4.60 mV)  SRAM clock buffer at 63.9, 316.4 um       injector-signoff-11
+lane   1.0%    VDD    0.23% (1.46 mV)  core_clk root buffer at 19.1, 74.3 um     lane-signoff-9
+lane   1.0%    VSS    0.21% (1.32 mV)  core_clk root buffer at 19.1, 74.5 um     lane-signoff-9
+=====  ======  =====  ===============  ========================================  ===================
 
-The worst drops of the two levels add to 1.03% on VDD and 1.05% on VSS,
-against 3%.  The top's figures count each lane at the 2.02 mW of the lane
-run and are estimates (section 11).
+The worst drops of the two levels add to 1.01% on VDD and 0.94% on VSS,
+against 3%.  The top's figures count each lane at the 2.06 mW of the lane
+run and are estimates (section 11).  The sign-off report names only the worst
+place of each rail, so the drop at the clock mux beside the north-edge
+entry is not given apart.
 
 9. Hand-off Views
 =================

@@ -95,3 +95,7 @@ injector-entry-4,injector,eco,108.9,0.0,11.8,,,,,,,1a5ab6e
 injector-entry-5,injector,eco,98.3,0.0,9.2,,,,,,,1a5ab6e
 injector-entry-6,injector,eco,92.9,0.0,8.8,,,,,,,0063bd8
 injector-entry-7,injector,eco,108.9,0.0,11.8,,,,,,,0063bd8
+lane-signoff-9,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,44f2d05
+injector-signoff-11,injector,signoff,104.7,0.0,8.8,0,0,5869.9,45014,580,66.8,44f2d05
+lane-release-6,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,44f2d05
+injector-release-5,injector,release,104.7,0.0,8.8,0,0,5869.9,45014,580,66.8,44f2d05
