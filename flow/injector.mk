@@ -149,14 +149,20 @@ INJECTOR_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # ------------------------------------------------------------------------------
 # Slew and hold misses that routing leaves are mended on the routed layout,
 # with only the changed nets routed again.  With none left the layout passes
-# unchanged.
+# unchanged.  The outputs' hold is read flat, with the lane's routed netlist
+# and parasitics, so the lane's views must be its routed ones.
+
+INJECTOR_FLAT_STA := sta -no_init -no_splash -threads $(THREADS) -exit
+INJECTOR_FLAT     := scripts/flat_design.tcl scripts/kit_liberty.tcl flow/injector/flat_ports.tcl \
+                     constraints/lane_flat.sdc $(INJECTOR_LANE_VIEWS)/lane.v \
+                     $(INJECTOR_LANE_VIEWS)/lane_SS.spef $(INJECTOR_LANE_VIEWS)/lane_FF.spef
 
 injector-eco: injector-route
 	$(call injector_stage,eco,$(INJECTOR_BUILD)/route.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) $(INJECTOR_REPORT) \
 	        $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common/extract.tcl \
-	        flow/common/sync_hold.tcl flow/injector/targets.tcl flow/injector/eco.tcl,\
+	        flow/common/sync_hold.tcl flow/injector/targets.tcl flow/injector/eco.tcl $(INJECTOR_FLAT),\
 	    $(INJECTOR_BUILD)/eco.odb,\
-	    env INJECTOR_BUILD=$(INJECTOR_BUILD) $(PNR) flow/injector/eco.tcl)
+	    env INJECTOR_BUILD=$(INJECTOR_BUILD) FLAT_STA="$(INJECTOR_FLAT_STA)" $(PNR) flow/injector/eco.tcl)
 	@cat $(INJECTOR_BUILD)/eco/scenes.txt $(INJECTOR_BUILD)/eco/offsets.txt
 
 injector-finish: injector-eco

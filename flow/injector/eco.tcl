@@ -117,41 +117,117 @@ if {$hold_misses} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
-# Output hold in shift mode
-# The flat timing of both levels takes the ports' reference register at the
-# mean scan_clk arrival over the lanes' registers too, which outnumber the
-# top's seven to one and come 85 ps after them, so at FF it asks about 98 ps
-# more hold of the outputs that the top's registers drive than the top's own
-# constraints do: ld_ready met hold by 91.4 ps here and missed by 6.8 ps
-# there.  Each such output gets buffers ahead of its port until it meets
-# 104 ps here.  Its shortfall is read on the routed parasitics, and the
-# buffers are added until the placement estimate has gained that much,
-# since the new nets have no routed parasitics.
-set port_hold_aim 104.0
-set port_buffers  0
-set_mode shift
-proc port_hold {port} {
-    set path [find_timing_paths -path_delay min -scenes FF_shift -to $port]
+# Output hold against the flat reference
+# The flat timing of both levels takes each mode's port reference at the
+# register nearest the mean clock arrival over both levels.  The lanes'
+# registers outnumber the top's seven to one, so that reference lies near
+# the lanes' mean and up to 100 ps after the top's own, and an output
+# that meets hold here can miss it there, whether the top or a lane drives
+# it.  Each output's slack is therefore read flat, in sta, on this routed
+# top with the lane's routed netlist, at both corners in both modes.  An
+# output short of the margin gets buffers on the top's net ahead of its
+# port, each at the net's present driver.  They are added until the
+# placement estimate here has gained the shortfall in every scene, since
+# the new nets have no routed parasitics yet.
+set port_hold_margin 10.0
+set port_buffers     0
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $reports/before.v
+
+# flat_port_slack CORNER MODE: {port {setup hold}} in ps, "-" where unchecked
+proc flat_port_slack {corner mode} {
+    global reports
+    set lane_views $::env(INJECTOR_LANE_VIEWS)
+    foreach file [list $lane_views/lane.v $lane_views/lane_$corner.spef] {
+        if {![file exists $file]} {
+            error "eco: $file is missing, so the outputs cannot be timed flat"
+        }
+    }
+    set table $reports/flat_${corner}_$mode.tsv
+    file delete $table
+    exec env TARGET_CORNER=$corner TIMING_MODE=$mode \
+        TOP_NETLIST=$reports/before.v TOP_SPEF=$reports/before.spef \
+        LANE_NETLIST=$lane_views/lane.v LANE_SPEF=$lane_views/lane_$corner.spef \
+        PORT_SLACK=$table {*}$::env(FLAT_STA) flow/injector/flat_ports.tcl \
+        >& $reports/flat_${corner}_$mode.log
+    set file [open $table]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[lindex $lines end] ne "# end" || ![string match "*\textracted" [lindex $lines 0]]} {
+        error "eco: flat port slack at $corner in $mode is incomplete or not extracted"
+    }
+    set slack {}
+    foreach line [lrange $lines 1 end-1] {
+        lassign [split $line \t] port setup hold
+        dict set slack $port [list $setup $hold]
+    }
+    return $slack
+}
+
+set flat_scenes {FF_shift {FF shift} SS_shift {SS shift} FF {FF func} SS {SS func}}
+dict for {scene corner_mode} $flat_scenes {
+    set flat($scene) [flat_port_slack {*}$corner_mode]
+}
+
+proc port_hold {port scene} {
+    set path [find_timing_paths -path_delay min -scenes $scene -to $port]
     expr {$path eq "" ? 1e9 : [get_property $path slack]}
 }
+
+# Shortfall of each output in each scene
 set shortfall {}
-foreach port [get_ports {ld_ready apb_prdata[*] apb_pready apb_pslverr scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] {
-    set need [expr {$port_hold_aim - [port_hold $port]}]
-    if {$need > 0} {
-        lappend shortfall $port $need
+foreach port [lsort [dict keys $flat(FF_shift)]] {
+    set needs {}
+    foreach scene [dict keys $flat_scenes] {
+        set hold [lindex [dict get $flat($scene) $port] 1]
+        if {$hold ne "-" && $hold < $port_hold_margin} {
+            dict set needs $scene [expr {$port_hold_margin - $hold}]
+        }
+    }
+    if {[dict size $needs]} {
+        dict set shortfall $port $needs
     }
 }
+
 estimate_parasitics -placement
-foreach {port need} $shortfall {
-    set start [port_hold $port]
-    for {set step 0} {$step < 8 && [port_hold $port] - $start < $need} {incr step} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port -buffer_name port_hold -net_name port_hold
+dict for {port needs} $shortfall {
+    set start {}
+    dict for {scene need} $needs {
+        dict set start $scene [port_hold $port $scene]
+    }
+    set step 0
+    while {$step < 8} {
+        set short 0
+        dict for {scene need} $needs {
+            if {[port_hold $port $scene] - [dict get $start $scene] < $need} {
+                set short 1
+            }
+        }
+        if {!$short} {
+            break
+        }
+        set driver [[[[$block findBTerm $port] getNet] getFirstOutput] getAvgXY]
+        set location [lmap dbu [lrange $driver 1 2] { ord::dbu_to_microns $dbu }]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port -location $location \
+            -buffer_name port_hold -net_name port_hold
         estimate_parasitics -placement
         incr port_buffers
+        incr step
     }
+    set gains [lmap {scene need} $needs {
+        format "%s need %.1f gain %.1f" $scene $need [expr {[port_hold $port $scene] - [dict get $start $scene]}]
+    }]
+    puts "eco: $port $step buffers, [join $gains {, }]"
 }
-set_mode func
-puts "eco: $port_buffers buffers ahead of outputs for their hold in shift mode"
+puts "eco: $port_buffers buffers ahead of [dict size $shortfall] outputs for hold against the flat reference"
 
 # New cells and cells of another size
 set touched {}
