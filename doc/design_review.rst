@@ -31,7 +31,11 @@ and budget beside the clock pin, the scan clock mux and the shift lag, the
 scheduled offsets, hold at FF against the hold-buffer budget, the power
 grid near the new entry and the reserved M7 tracks, and what the chip sees.
 The port budget, the shift lag, the offsets, hold and the grid held, and
-findings G1 to G7 come from that review.
+findings G1 to G7 come from that review.  The plan to shorten the lane's
+core_clk tree was reviewed by a reviewer with no part in the plan, from the
+statement of work, the specification and the plan, with the tree-stage
+trials at hand, and findings H1 to H7 come from that review.  No layout
+follows that plan, so the rows say plainly where a fix was not made.
 
 1. Findings
 ===========
@@ -334,6 +338,134 @@ as stated in the row.
 |     |          | 2.0, from the same netlist, within the       |                                        |                       |
 |     |          | utilization target.                          |                                        |                       |
 +-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H1  | serious  | The plan's 20 ps target and 15 ps threshold  | The target is restated from the        | A sweep of the lane   |
+|     |          | take the sum of the two margins as fixed at  | reachable steps in *Specification*,    | lead in 2 ps steps at |
+|     |          | 51 to 58 ps. The tries in *Core clock entry  | section 7.6, and in *Lane core clock   | the top's tree stage, |
+|     |          | of release 2.1: candidates and tries* give   | tree of release 2.1*. At a lead of 85  | with the clock check  |
+|     |          | 48.0 ps (injector-entry-2) to 61.5 ps        | ps the lanes' latest register must     | on each (not run)     |
+|     |          | (injector-entry-4 and injector-entry-7), and | come at least 26.1 ps earlier at SS    |                       |
+|     |          | the sum falls about 0.8 ps per picosecond of | and 8.3 ps earlier at FF behind the    |                       |
+|     |          | lane lead, which trades about 1.7 ps of      | top's driver. A finer register delay   |                       |
+|     |          | insertion for 2.5 ps of skew. The lead moves | at the top, from a smaller delay cell  |                       |
+|     |          | in steps of one buffer, and the steps either | or a sized last buffer, would let the  |                       |
+|     |          | side of the aims are 71 ps (316.5 / 79.0 ps) | lead move freely and bring the need to |                       |
+|     |          | and 85 ps (307.4 / 91.1 ps). A lane that     | about 16 ps.                           |                       |
+|     |          | ends X ps earlier lowers only the skew. At a |                                        |                       |
+|     |          | lead of 71 ps the insertion aim stays missed |                                        |                       |
+|     |          | by 1.5 ps for any X, and at 85 ps the skew   |                                        |                       |
+|     |          | aim needs X of at least 26.1 ps at SS and    |                                        |                       |
+|     |          | 8.3 ps at FF. Exactly 20 ps gives 316.5 /    |                                        |                       |
+|     |          | 59.0 or 307.4 / 71.1 ps, one aim missed      |                                        |                       |
+|     |          | either way. The stop stands and is stronger, |                                        |                       |
+|     |          | since trial 1b, the nearest, gains 10.3 ps   |                                        |                       |
+|     |          | at SS and 8.1 ps at FF behind a BUFx12.      |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H2  | moderate | The shift-gap row of *Lane core clock tree   | The row is corrected and labelled,     | Lane shift hold at FF |
+|     |          | of release 2.1* was timed from ideal edges   | with the gap from ideal edges and      | at lags of 40 and 120 |
+|     |          | under the model's constraints, not as the    | behind a BUFx4 on both pins. For any   | ps behind the top's   |
+|     |          | shift constraints place the clocks. The      | later lane change, the lane's shift    | driver, and the flat  |
+|     |          | lane's shift constraints drive both clock    | constraints are to drive its clock     | shift check           |
+|     |          | pins with a BUFx4, and under them 1b's core  | ports with the top's driver cell in    |                       |
+|     |          | tree comes later, not earlier. At SS its     | place of the BUFx4. That change is not |                       |
+|     |          | latest register comes at 153.4 against 142.1 | made, since no layout follows.         |                       |
+|     |          | ps and its mean at 147.6 against 139.9 ps,   |                                        |                       |
+|     |          | and at FF its latest at 92.0 against 89.5    |                                        |                       |
+|     |          | ps. The gap thus shrinks by 7.7 ps (SS) and  |                                        |                       |
+|     |          | 0.7 ps (FF), where the record said it grows  |                                        |                       |
+|     |          | by 21.6 and 13.7 ps. 1b's added hold buffers |                                        |                       |
+|     |          | come from the wider core spread at FF (13.8  |                                        |                       |
+|     |          | against 9.4 ps), not from the gap. With a    |                                        |                       |
+|     |          | BUFx12 or BUFx16f on both pins, the lag at   |                                        |                       |
+|     |          | the window's top of 120 ps and 8 ps of hold  |                                        |                       |
+|     |          | uncertainty, hold at FF at                   |                                        |                       |
+|     |          | u_framer.select_data[16]/D is -0.03 / -0.61  |                                        |                       |
+|     |          | ps in 1b, against +9.2 / +9.0 ps in release  |                                        |                       |
+|     |          | 2.1, whose own lane check reports +8.04 ps.  |                                        |                       |
+|     |          | The delivered lag of at most 62.8 ps at FF   |                                        |                       |
+|     |          | still passes by 57 ps, so no target breaks   |                                        |                       |
+|     |          | today.                                       |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H3  | moderate | 1b would deepen the flat shift-hold miss at  | The top's repair on routed wires pads  | Flat timing in shift  |
+|     |          | lane 7's scan outputs at FF, -5.9 ps in the  | outputs driven from lane registers     | mode at FF            |
+|     |          | release run of 44f2d05, to about -19 ps. The | against the flat check's own           |                       |
+|     |          | launching registers u_in.input_data[229] and | reference. This fix is made in commit  |                       |
+|     |          | [79] lie on the ungated tree and move from   | 11e00c3. The repair on routed wires    |                       |
+|     |          | 79.2 to 61.8 ps behind a BUFx12 at FF, 17.4  | now times every output flat and        |                       |
+|     |          | ps earlier (22.2 ps from an ideal edge). The | buffers each output that has less than |                       |
+|     |          | flat check's port reference, the register    | 10 ps of margin, whoever drives it.    |                       |
+|     |          | nearest the mean over 38,734 registers,      |                                        |                       |
+|     |          | moves only about 4.3 ps earlier. Every       |                                        |                       |
+|     |          | lane's two core-chain scan outputs lose      |                                        |                       |
+|     |          | about 13 ps.                                 |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H4  | moderate | Shift-mode hold between scan_clk and         | Hold at the scan flops' D pins between | The chain check, lane |
+|     |          | scan_clk_tx lands only on functional D pins, | the two clocks is to be cut in the     | sign-off and the      |
+|     |          | which shift mode deselects with scan_en held | lane's shift constraints and in the    | crossing slack of     |
+|     |          | at 1. The SDFH cells carry an unconditional  | top's shift and flat constraints, with | each trial            |
+|     |          | hold check on D, so the repair pads paths    | a written reason and the chain check   |                       |
+|     |          | from the FIFO to the framer inside the 891.1 | behind it. The fix is not made, since  |                       |
+|     |          | ps crossing bound. In 1b 8 BUFx2 cells,      | no layout follows.                     |                       |
+|     |          | 234.5 ps at SS, stand before                 |                                        |                       |
+|     |          | select_data[20]/D. The record's crossing     |                                        |                       |
+|     |          | comparison is confounded. Of the 31.3 ps     |                                        |                       |
+|     |          | that the worst path lost (813.0 to 844.3     |                                        |                       |
+|     |          | ps), 22.7 ps is the launching flop's         |                                        |                       |
+|     |          | clock-to-output, since stored[526] is LVT at |                                        |                       |
+|     |          | 59.9 ps in release 2.1 and RVT at 82.6 ps in |                                        |                       |
+|     |          | all three trials, a choice of the repair.    |                                        |                       |
+|     |          | Only about 8.6 ps comes from padding and     |                                        |                       |
+|     |          | logic, and 1a's failure by 0.04 ps cannot be |                                        |                       |
+|     |          | laid on the tree alone.                      |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H5  | note     | The derivation left out the pin over the     | The structure is added to the table of | A tree-stage trial    |
+|     |          | gates once the root buffer is removed.       | *Specification*, section 7.6, with     | with the top's drop   |
+|     |          | *Specification*, section 7.6, said that a    | this estimate, and the sentence on the | wire modelled (not    |
+|     |          | pin over the centroid saves under 0.5 ps,    | pin's place is corrected.              | run)                  |
+|     |          | which holds only with the root kept. Without |                                        |                       |
+|     |          | it the trunk carries 20 fF and costs 17.5 ps |                                        |                       |
+|     |          | from an ideal edge in 1a. In 1a's database   |                                        |                       |
+|     |          | with the pin moved to (18.0, 73.0) um the    |                                        |                       |
+|     |          | latest register comes at 88.3 ps from an     |                                        |                       |
+|     |          | ideal edge, 104.6 ps behind a BUFx12 and     |                                        |                       |
+|     |          | 100.6 ps behind a BUFx16f. That is 22.5 and  |                                        |                       |
+|     |          | 24.6 ps better than release 2.1, the only    |                                        |                       |
+|     |          | structure above 15 ps. It needs an area pin, |                                        |                       |
+|     |          | so the trunk moves into the top's M6, at     |                                        |                       |
+|     |          | 0.61 times the resistance of M5, which       |                                        |                       |
+|     |          | leaves roughly 114.5 ps behind a BUFx12, a   |                                        |                       |
+|     |          | gain of about 12.6 ps.                       |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H6  | note     | The gain behind a BUFx12 is the right kind   | *Lane core clock tree of release 2.1*, | The top's tree stage  |
+|     |          | of measure, but the stand-in overstates it.  | section 6, says that the stop rule     | with the candidate    |
+|     |          | It leaves out the top's wire to the pin, the | uses the gain that the top sees behind | lane's model (not     |
+|     |          | AND gate's input, the driver's input slew    | its driver, because that gain is what  | run)                  |
+|     |          | and a top buffer that may drive two lane     | enters the margins.                    |                       |
+|     |          | pins 49 um apart. Each adds its resistance   |                                        |                       |
+|     |          | times the 15.2 fF that each pin gains, so    |                                        |                       |
+|     |          | 10.3 and 12.1 ps are upper bounds. In the    |                                        |                       |
+|     |          | model's own terms 1b gains 18.1 ps (17.2 ps  |                                        |                       |
+|     |          | without the derate), above 15 ps.            |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
+| H7  | note     | Figures did not agree. 91 ps times 1.05 is   | The figures are corrected in           | Reading only          |
+|     |          | 95.6 ps, not 96.9 ps, which is 92.3 ps in    | *Specification*, section 7.6, and in   |                       |
+|     |          | the model. The root of 1c switching at 34.6  | *Lane core clock tree of release 2.1*, |                       |
+|     |          | ps was set against the routed 24.5 ps, while | sections 3 and 6, and the five runs    |                       |
+|     |          | the tree-stage figure of release 2.1 is 26.6 | are listed in its section 7.           |                       |
+|     |          | ps, so the loss is 8.0 ps and not 10.1 ps.   |                                        |                       |
+|     |          | The 7.4 fF pin load is the tree-stage        |                                        |                       |
+|     |          | figure, against 5.8 fF routed. 1b's stage    |                                        |                       |
+|     |          | log shows the core_clk mean later than       |                                        |                       |
+|     |          | release 2.1 (131.6 against 128.2 ps) under   |                                        |                       |
+|     |          | the stage's constraints, which the record    |                                        |                       |
+|     |          | left out. Five runs were missing from the    |                                        |                       |
+|     |          | record's section 7, with all gates and       |                                        |                       |
+|     |          | non-leaf buffers upsized (108.7 to 125.8     |                                        |                       |
+|     |          | ps), the gates split in two as ICGx5 (99.6   |                                        |                       |
+|     |          | to 126.9 ps), in three as ICGx5 (101.9 to    |                                        |                       |
+|     |          | 122.2 ps) and in three as ICGx8DC (108.0 to  |                                        |                       |
+|     |          | 135.0 ps), and the gates moved to the pin    |                                        |                       |
+|     |          | before the repair (83.9 to 102.7 ps).        |                                        |                       |
++-----+----------+----------------------------------------------+----------------------------------------+-----------------------+
 
 2. Protocol Models
 ==================
@@ -361,3 +493,26 @@ The following parts were worked through in the first review and found to hold:
 * both memory-loop stages at SS and the scheduled offsets at FF
 * the pin counts against the edges and routing over the SRAMs on M5 to M7
 * the aspect ratio of 1.2 and the split of the IR-drop limit between levels
+
+The following parts were worked through in the review of the lane's core_clk
+tree and found to hold:
+
+* no scan chain has both a core-side and a transmit-side segment, since the
+  4,251 scan links between registers all stay in one clock domain and 4
+  more come from ports
+* the shift lag at the lane pins moves by only 1 to 2 ps over the trials
+  (92.1 to 95.8 ps at SS, 59.2 to 62.8 ps at FF), inside 40 to 120 ps
+* the crossing bound of 891.1 ps ignores clock latency
+* the hold buffers of trial 1b, 4.33% of the cell area at the tree stage
+  and about 5.3% once routed, against 10%
+* the placement utilization, which stays at 58.3%, and the die, at
+  3,963 um2 against 4,000 um2
+* the spare groups' reach, since no register moves
+* the transmit tree, which no trial changes
+* the model's clock arcs, which move alike at 20 ps of input slew (+3.9
+  against +4.3 ps)
+* the flat port reference in func mode, which moves about 11 ps earlier at
+  SS and so only helps hold at the outputs
+* the gates' row of trial 1b, which gives 116.4 to 119.7 ps behind a
+  BUFx12 anywhere from y = 98.5 to 75 um, and all five gates as ICGx8DC,
+  which give 117.9 ps behind a BUFx12 with 31.5 fF on the pin

@@ -605,6 +605,158 @@ it.  The outcome at each word position is given in *sunlight-inj Interface*,
 section 9.  Word delay adds at most WORD_DELAY_DEPTH words and is outside the
 header latency limit.
 
+7.6 Clock Trees
+---------------
+
+Each clock pin of the lane drives a tree of its own, built by the tree
+builder from fast buffers with a BUFx16f root and a skew limit of 40 ps.
+tx_clk enters on the south edge and reaches its 1,599 registers through
+five cells, 129.8 to 134.9 ps after the pin at SS on the routed lane of
+release 2.1.  That tree stays as it is.  core_clk enters on M5 at
+x = 24.20 um on the north edge and reaches 2,658 registers.  2,364 of them
+lie behind the five clock gates of the FIFO entries and the first-half
+register, and 294 are ungated.  The lane has no clock mux, since the muxes
+stand at the top (section 2), and the gates sit right behind the root.
+
+The core_clk tree of release 2.1 is listed below by level, routed, at SS,
+from an ideal edge at the pin with the 5% derate (*Lane core clock tree of
+release 2.1*, section 3).  Every register is four cells from the pin.
+
+=====  =====================================  ========  ==========  ==========
+Level  Cells                                  Fanout    Cell (ps)   Wire (ps)
+=====  =====================================  ========  ==========  ==========
+0      pin, 32.7 um trunk                     1                     2.2
+1      root BUFx16f                           7         22.3        4.4
+2      5 clock gates, 2 ungated buffers       1 to 3    19 to 26    2.8
+3      15 branch buffers                      3 to 11   23 to 30    5.5
+4      77 leaf buffers                        17 to 58  26 to 35    5.6
+=====  =====================================  ========  ==========  ==========
+
+The latest register, u_fifo.g_entry[3].stored[41], comes 116.9 ps after
+the pin.  The lane's timing model gives 111.4 ps at SS, its
+max_clock_tree_path at zero input slew without the derate, and 74.2 ps at
+FF.  On the latest path the four cells take 102 ps and the wires 15 ps.
+All registers lie within 7.6 ps of each other, so the insertion is set by
+the depth and not by a long wire, a heavy fanout or a gate.
+
+The target follows from the layouts of release 2.1 (section 16.2).  The
+lane lead delays the top's ordinary registers in steps of one buffer, and
+the two steps either side of the aims are a lead of 71 ps, with 316.5 ps
+of insertion and 79.0 ps of skew flat at SS, and a lead of 85 ps, with
+307.4 ps and 91.1 ps (73.3 ps of skew at FF).  A lane whose latest core_clk
+register comes earlier lowers the skew and leaves the top's insertion as
+it is.  At a lead of 71 ps the insertion aim stays missed by 1.5 ps
+whatever the lane gains.  At a lead of 85 ps the skew aim needs the lanes'
+latest register at least 26.1 ps earlier at SS and 8.3 ps earlier at FF,
+flat with the derate, as the top sees it behind its own driver.  For a pin
+whose load stays as it is, that is a latest register at most 86.5 ps after
+the pin at SS in the lane's timing model, against 111.4 ps, or 90.8 ps
+from an ideal edge with the derate, against 116.9 ps.  The gain counts
+behind the top's driver, since the top pays for any load that the pin
+gains.  A finer register delay at the top, from a smaller delay cell or a
+sized last buffer, would let the lead sit between the steps, and the lane
+would then need to gain about 16 ps at SS.  No sweep of the lead in finer
+steps has been run.
+
+The pin stands 5.6 um east of the registers' centroid at (18.6, 72.1) um
+and 29.4 um north of it, and the root buffer stands at the centroid.  With
+the root kept the trunk costs 2.2 ps, and a pin over the centroid would
+save less than 0.5 ps.  Without the root the trunk carries the gates'
+20 fF and costs 17.5 ps from an ideal edge (trial 1a of *Lane core clock
+tree of release 2.1*, section 6), and a pin over the gates would save most
+of that.  Such a pin lies inside the lane, so it
+must be an area pin, and the trunk then runs in the top's M6.  The read
+bus enters along the whole north edge, so no place on that edge is nearer
+to the core side as a whole.
+
+The core-side registers already fill the northern half of the lane, from
+y = 45 to 100 um over the full width, at the lane's utilization.  The four
+FIFO entries are interleaved bit by bit, since the framer's word select
+takes each bit from all four, so every gate's tree spans the whole core
+side.  A tighter core side could take about a third off the 15 ps of
+wire, some 5 ps.
+
+The depth is the lever.  At about 50 registers a leaf the tree needs 53
+leaves, which a root and one level of about seven cells each would reach.
+The gates stand in that level, but each gate's registers need 10 to 11
+leaves spread over the whole core side, and the gates have a fanout of 2
+to 3 with a branch level behind them.  Taking a level out saves 22 to
+30 ps, but its fanout falls on the level above.  An ICGx8DC has 5.9 fF on
+its clock pin, and an ICGx4 takes about 40 ps to drive 20 fF at SS.  The
+candidates that follow from the per-level figures and the cells' tables
+are listed below, with what each gives back of its saving.  The latest
+register is given from an ideal edge with the derate.  The area pin over
+the gates was measured in trial 1a's database with the pin moved to
+(18.0, 73.0) um (*sunlight-inj Design Review*, finding H5).
+
+=========================================  =====  ==================  ==========================================
+Structure                                  Cells  Implied latest      Lost again to
+=========================================  =====  ==================  ==========================================
+as built                                   4      116.9 ps
+pin over the registers' centroid           4      116.5 ps
+core side kept tighter                     4      about 112 ps        placement of the tree's cells
+root removed, pin drives the gates         3      about 106 ps        gates' 25 fF at the end of the trunk
+root removed, gates beside the pin         3      about 98 ps         the top's buffer, 6 to 8 ps more
+root removed, area pin over the gates      3      88.3 ps at the      the trunk in the top's M6, about 114.5 ps
+                                                  tree stage          behind a BUFx12
+gates split in two, no branch level        3      about 120 ps        root loaded with 62 fF of clock pins
+gates copied to the leaves                 3      about 104 ps        branch level loaded with 48 gate pins
+=========================================  =====  ==================  ==========================================
+
+With the pin over the gates the latest register comes 104.6 ps after the
+pin behind a BUFx12 and 100.6 ps behind a BUFx16f, 22.5 and 24.6 ps
+earlier than the tree stage of release 2.1, and no other structure gains
+15 ps.  The top's trunk to an area pin runs on M6, at 0.61 times the
+resistance of M5, and still carries the gates' 20 fF.  That leaves roughly
+114.5 ps behind a BUFx12, a gain of about 12.6 ps.  No trial with the
+top's drop wire modelled has been run.
+
+A core_clk tree that comes earlier against an unchanged tx_clk tree moves
+the figures below, which each candidate must keep.
+
+* Hold in shift mode from the core side to the transmit side.  The repair
+  pads the paths from the FIFO entries to the framer's word select against
+  scan_clk_tx, 80 ps late with 48 ps of hold uncertainty, and each
+  picosecond by which the core side comes earlier at FF adds to the
+  padding.  The same paths carry the core_clk/tx_clk crossing bound of
+  891.1 ps, which had 58.3 ps of slack at the tree stage of release 2.1.
+* The shift lag of 40 to 120 ps at SS and FF.  The top sets it at the
+  pins, and a heavier pin slows the net that feeds both the pin and the
+  AND gate of the transmit mux alike.  Inside the lane, the gap between
+  the two trees moves by what the core_clk tree gains behind the driver
+  that the shift constraints put on both pins.
+* Hold buffers at FF, under 10% of the cell area (3.79% at the tree stage
+  of release 2.1, 4.80% routed), and the flat hold at the lanes' scan
+  outputs in shift mode at FF, which the release run of 44f2d05 missed by
+  5.9 ps at lane 7, before the repair on routed wires covered the outputs
+  that the lanes drive.
+* The lane's utilization of 58% and the spare groups' reach of 45 um,
+  which a tree change leaves alone and a placement change does not.
+
+Three candidates were built at the tree stage on the placement of release
+2.1 (*Lane core clock tree of release 2.1*, section 6).  Their figures at
+SS are listed below, with the insertion from an ideal edge and behind a
+BUFx12 of the top's lanes' branch.
+
+=================================  ===============  ===============  ===========  ============
+Tree stage                         Ideal edge (ps)  Behind BUFx12    Hold cells   Crossing
+                                                    (ps)                          slack
+=================================  ===============  ===============  ===========  ============
+release 2.1                        115.1 to 120.5   121.7 to 127.1   3.79%        +58.3 ps
+root removed (1a)                  93.0 to 110.3    105.2 to 120.7   7.74%        -0.04 ps
+gates beside the pin (1b)          84.2 to 102.4    100.2 to 116.8   4.33%        +27.3 ps
+gates split in two (1c)            107.2 to 126.8   113.8 to 133.4   4.48%        +47.6 ps
+=================================  ===============  ===============  ===========  ============
+
+1b comes nearest.  It is 18.1 ps earlier from an ideal edge, but its pin
+load grows from 7.4 to 22.6 fF at the tree stage, so behind a BUFx12 it
+gains at most 10.3 ps at SS and 8.1 ps at FF, against the 26.1 and 8.3 ps
+that the skew aim needs at a lead of 85 ps.  1a leaves the crossing bound
+at -0.04 ps and doubles the hold cells, and 1c comes later.  The area pin
+over the gates would gain about 12.6 ps once the top's trunk is counted.
+No candidate reaches the target behind the top's buffer, and release
+2.1's tree stays.  The two aims stay open (section 16.3).
+
 8. Resets
 =========
 
