@@ -63,17 +63,19 @@ limit.  The north entry shortens both trees a little: the lanes' branch
 from about 490 to 400 um and the register tree's farthest register from
 419 to 390 um.
 
-On every north layout the sum of the two margins stays between 51 and
-58 ps, against the 70 ps that both aims need.  The lanes' registers end
-about 115 ps after their pins, and the top's ordinary registers span the
-whole core, from the load port under the north edge to the middle band
-above the lanes.  The skew limit ties the top's earliest register to the
-lanes' latest, and the insertion limit bounds the top's latest, so the
-spread of the top's own tree, about 35 ps flat with its late and early
-edges, comes out of the sum.  The lane lead moves margin between the two
-limits at about 1.7 ps of insertion for 2.5 ps of skew per picosecond of
-lead.  A register tree built to 20 ps of skew had two more levels, came
-out later and did not narrow the flat spread.
+On the north layouts the sum of the two margins stays between 48.0 ps
+(entry-2) and 61.5 ps (entry-4 and entry-7), against the 70 ps that both
+aims need.  An earlier version of this record gave 51 to 58 ps, which left
+out the first placement and the layouts at leads of 63 and 68 ps.  The
+lanes' registers end about 115 ps after their pins, and the top's ordinary
+registers span the whole core, from the load port under the north edge to
+the middle band above the lanes.  The skew limit ties the top's earliest
+register to the lanes' latest, and the insertion limit bounds the top's
+latest, so the spread of the top's own tree, about 35 ps flat with its late
+and early edges, comes out of the sum.  The lane lead moves margin between
+the two limits at about 1.7 ps of insertion for 2.5 ps of skew per
+picosecond of lead.  A register tree built to 20 ps of skew had two more
+levels, came out later and did not narrow the flat spread.
 
 The registers are delayed in steps of one BUFx4f ahead of the tree's root,
 about 13 ps at the flat latest register, so leads of 63 and 68 ps built
