@@ -58,15 +58,15 @@ Runs
 
 The runs are listed below, all at the slow corner.
 
-===  =========================================  ========  ========  =====  ========  =====
-Run  Change                                     WNS (ps)  TNS (ps)  Ends   Cells     Area
-===  =========================================  ========  ========  =====  ========  =====
-a    first placement                               -78.4    -153.9      5    19,472   3473
-b    bank wrapper kept whole                       +77.9       0.0      0    22,467   3669
-c    lane read-bus budget at the lane pins         -57.8    -207.9     10    22,962   3702
-d    setup repair at placement                    +108.7       0.0      0    22,652   3690
-e    lane's placed abstract, scan and lane ends    +50.7       0.0      0    24,121   3819
-===  =========================================  ========  ========  =====  ========  =====
+===  ===========================================  ========  ========  =====  ========  =====
+Run  Change                                       WNS (ps)  TNS (ps)  Ends   Cells     Area
+===  ===========================================  ========  ========  =====  ========  =====
+a    first placement                                 -78.4    -153.9      5    19,472   3473
+b    bank wrapper kept whole                         +77.9       0.0      0    22,467   3669
+c    lane read-bus budget at the lane pins           -57.8    -207.9     10    22,962   3702
+d    setup repair at placement                      +108.7       0.0      0    22,652   3690
+e    lane's placed abstract, scan and lane ends      +50.7       0.0      0    24,121   3819
+===  ===========================================  ========  ========  =====  ========  =====
 
 Area is the standard-cell area in um2, taps included. The tx_clk clocks meet
 by 1.3 ns and pclk by 4.0 ns in run e.
