@@ -17,10 +17,10 @@ specified in *sunlight-inj Interface*.
 
 Release 2.1 is revision 3 of both levels with the core_clk entry moved to
 the north edge (*sunlight-inj Specification*, sections 15 and 16).  Its
-figures come from the release build of commit 44f2d05 and its sign-off
+figures come from the release build of commit 66f704d and its sign-off
 runs, named in runs/release-2.1.rst, where a figure names release 2.1.  In
-those runs the top holds 45,014 placed function cells of its own and 580
-spare cells (5,869.9 um2 in all), each lane 12,306 and 232 (2,344.1 um2),
+those runs the top holds 44,947 placed function cells of its own and 580
+spare cells (5,865.0 um2 in all), each lane 12,306 and 232 (2,344.1 um2),
 and the top draws 158.3 mW at SS on the workload run, the eight lanes'
 16.5 mW included.  The lane is that of release 2.0.  The outline, the power
 grid and the macro places are those of release 1.0, since the floorplan and
@@ -109,7 +109,7 @@ u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
 The four clock families are listed below with the planned periods and
 uncertainties of *sunlight-inj Specification*, section 2, and the measured
 clock arrival at the registers that each one clocks.  The mean arrivals at
-the top's registers come from run injector-signoff-11 of release 2.1, and
+the top's registers come from run injector-signoff-12 of release 2.1, and
 the latest arrivals at the lanes' registers from the own checks of release
 2.1, which time both levels flat.
 
@@ -214,16 +214,16 @@ ttc_bx_reset.  During presetn apb_pready is 0.
 -------------------------------
 
 The injector holds the synchronizers listed below, with their MTBF on the
-routed layouts of release 2.0 at SS and 100 C (*sunlight-inj
-Specification*, section 9.4; run record runs/synchronizers-2.rst).  Each
-lane synchronizer is counted once for each of the eight lanes.  The chip's
-four injectors together fail once in 3.0e13 years against a target of
-1,000 years.
+routed layouts of release 2.1 (run of 66f704d) at SS and 100 C
+(*sunlight-inj Specification*, section 9.4; run record
+runs/synchronizers-2.rst).  Each lane synchronizer is counted once for
+each of the eight lanes.  The chip's four injectors together fail once in
+2.7e13 years against a target of 1,000 years.
 
 ==========  ======  =================================================  ======================
 Clock       Stages  Synchronizers in one injector                      MTBF, one injector
 ==========  ======  =================================================  ======================
-core_clk    3       40 in the lanes (read pointer, clear request and   1.2e14 years
+core_clk    3       40 in the lanes (read pointer, clear request and   1.1e14 years
                     acknowledge), 3 at the top (configuration
                     request, status acknowledge, core reset)
 tx_clkN     2       64 in the lanes (write pointer, clear request and  6.6e30 years

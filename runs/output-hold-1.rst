@@ -59,7 +59,8 @@ parasitics stops the stage.
 
 The working build of the release layout (*Release 2.1*, run
 injector-signoff-11) was taken from its routed stage through the new eco,
-finish and views stages at four threads.  Its eco stage logs, for example:
+finish and views stages at four threads (run injector-output-1 in
+runs/runs.csv).  Its eco stage logs, for example:
 
 ::
 
@@ -196,9 +197,11 @@ of 11 ps at FF on each output.
 5. Not Checked
 --------------
 
-* The figures of the working build are from ``signoff run --only
-  parasitics`` and the flat design script, not from the release run.  The
-  release run of this layout is recorded in *Release 2.1*.
+* The per-output figures of the working build are from ``signoff run
+  --only parasitics`` and the flat design script, not from the release
+  run.  The release run of 66f704d built the same final DEF of both
+  levels, and its flat timing is recorded in *Release 2.1: the core_clk
+  entry on the north edge*.
 * The four flat sessions add about 11 minutes to the eco stage at four
   threads.
 * The outputs' hold is read on the lane of release 2.1.  A new lane needs

@@ -99,3 +99,8 @@ lane-signoff-9,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,44f2d05
 injector-signoff-11,injector,signoff,104.7,0.0,8.8,0,0,5869.9,45014,580,66.8,44f2d05
 lane-release-6,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,44f2d05
 injector-release-5,injector,release,104.7,0.0,8.8,0,0,5869.9,45014,580,66.8,44f2d05
+injector-output-1,injector,eco,92.9,0.0,8.8,,,,,,,11e00c3
+lane-signoff-10,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,66f704d
+injector-signoff-12,injector,signoff,104.7,0.0,8.8,0,0,5865.0,44947,580,66.8,66f704d
+lane-release-7,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,66f704d
+injector-release-6,injector,release,104.7,0.0,8.8,0,0,5865.0,44947,580,66.8,66f704d

@@ -1,7 +1,7 @@
 name,figure,value
 injector,bench_header_latency_ns,17.822
 injector,bench_payload_bits_per_crossing,512
-injector,cell_area_um2,5869.91
+injector,cell_area_um2,5865.02
 injector,core_area_um2,126286
 injector,die_area_um2,129388
 injector,excepted_endpoints,1588
@@ -14,7 +14,7 @@ injector,power_mw,158.334
 injector,setup_slack_ns,0.104652
 injector,synth_cells,17465
 injector,timed_endpoints,33059
-injector,wire_length_um,1.08376e+06
+injector,wire_length_um,1.08363e+06
 injector_rev2,bench_header_latency_ns,17.822
 injector_rev2,bench_payload_bits_per_crossing,512
 injector_rev2,cell_area_um2,6036.54
