@@ -264,6 +264,7 @@ module injector #(
     logic [11:0]  write_address;
     logic [255:0] write_data;
     logic         write_grant;
+    logic         write_second;
 
     load_port u_load_port (
         .clk           (core_clock),
@@ -279,6 +280,7 @@ module injector #(
         .write_address (write_address),
         .write_data    (write_data),
         .write_grant   (write_grant),
+        .write_second  (write_second),
         .pair_count    (pair_count),
         .alone_count   (alone_count)
     );
@@ -344,6 +346,7 @@ module injector #(
         .rst_n           (core_reset_n),
         .address_enable  (address_enable),
         .address_write   (address_write),
+        .pair_second     (write_second),
         .address_row     (address_row),
         .write_data      (write_data),
         .redirect_select (redirect_select),

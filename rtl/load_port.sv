@@ -22,6 +22,7 @@ module load_port (
     output logic [11:0]  write_address,
     output logic [255:0] write_data,
     input  logic         write_grant,
+    output logic         write_second,
 
     // Status
     output logic [15:0]  pair_count,
@@ -211,6 +212,8 @@ module load_port (
             pair_open_q <= write_pair;
         end
     end
+
+    assign write_second = pair_open_q;
 
     // Counters, one edge after the grant
     always_ff @(posedge clk) begin

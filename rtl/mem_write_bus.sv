@@ -7,6 +7,7 @@ module mem_write_bus (
     input  logic          rst_n,
     input  logic [15:0]   address_enable,
     input  logic          address_write,
+    input  logic          pair_second,
     input  logic [7:0]    address_row,
     input  logic [255:0]  write_data,
     input  logic          redirect_select,
@@ -24,8 +25,10 @@ module mem_write_bus (
     logic [255:0] data_q  [2];
 
     // Chip enables
+    // The second write of a pair is made at the first edge in reset, so that
+    // a reset never leaves a row with one new half.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n && !(address_write && pair_second)) begin
             enable_q <= '0;
         end else begin
             enable_q <= address_enable;
