@@ -137,7 +137,8 @@ frame's second half two edges after its first half.  The lane holds a first
 half and commits the pair to its FIFO when the second half arrives.  A first
 half that arrives while another is held replaces it, a second half with no
 held first half is dropped, and a pair that finds the FIFO full is dropped.
-None of these drops is counted.  cfg_req with cfg_ack and sts_req with sts_ack
+Every second half empties the first-half holder, whether its pair is
+committed or dropped.  None of these drops is counted.  cfg_req with cfg_ack and sts_req with sts_ack
 follow the four-phase handshake of section 11.
 
 4. Resets
@@ -191,7 +192,10 @@ presetn     Clears every APB register to its reset value and every status copy
 After any reset the core and transmit copies of the configuration again equal
 the APB registers.  The end of a core or transmit reset makes the APB side
 send that domain's configuration again, and the domain does not play until it
-is loaded.  When resets overlap, each domain follows its own row of the table.
+is loaded.  The domain is loaded again within CONFIG_LATENCY of the end of its
+reset, and the reset values that follow presetn are loaded within
+CONFIG_LATENCY of its end.  A transfer whose request is up when the
+destination leaves reset first delivers the word that it holds.  When resets overlap, each domain follows its own row of the table.
 
 No port accepts a transfer while the logic behind it is in reset.  The table
 below gives the outcome of an access during and just after each reset.
@@ -221,9 +225,10 @@ ttc pulse during core_rst_n  Ignored if sampled at edge r or earlier, honoured i
 ===========================  ==========================================================
 
 After a core reset the crossing phase is undefined until the first restart.
-The counters run from release, so a test must apply ttc_bx_reset before it
-checks slots, and the first orbit marker without a preceding BX reset will
-normally count as a slip.
+The counters run from release, so a test must apply ttc_bx_reset once the
+configuration is in use again (within CONFIG_LATENCY of the release), before
+it checks slots; an earlier restart loads the reset value BX 0.  The first
+orbit marker without a preceding BX reset will normally count as a slip.
 
 5. Load Port
 ============
@@ -237,7 +242,8 @@ Beats are written in the order in which they arrive.
 ld_ready is 0 during a core reset, until the core configuration is loaded,
 while CTRL.load_en is 0 and while the load port is full.  It is the load
 port's ready register gated by the synchronized core reset.  The port
-registers each beat at its pins and queues up to 4 beats, so one pair can be
+registers each beat at its pins and holds up to 4 beats in all, its input
+register included, so one pair can be
 assembled behind a beat that waits for its slot.  Memory takes at most 12
 writes per crossing.  The two writes of a pair need two consecutive write
 slots of one group, so a stream of pairs is written at up to 4 pairs per
@@ -265,7 +271,11 @@ the write, so its partner, if it arrives later, is written alone as well.
 
 A pair is written within LOAD_LATENCY edges of its second beat, and a lone
 half within LOAD_LATENCY edges of the event that makes it lone, when the load
-port held nothing before it and no restart intervenes.  A restart delays a
+port held nothing before it and no restart intervenes.  Otherwise each job
+(a pair or a lone half) is written by its bound.  The bound is the later of
+LOAD_LATENCY edges after its last beat (or after the event that makes it
+lone) and seven edges after the bound of the job ahead of it, when no restart
+intervenes.  A restart delays a
 write but never loses it.  The counters increment when the write is made.
 
 A row that is reloaded while it plays is sent either whole old or whole new,
@@ -437,7 +447,9 @@ start and the end of the previous frame, and its wait w is the number of
 words between its natural start and its actual start.  The transmit side
 decides on one frame per word, so when two frames become visible at the same
 word and the first is dropped, the second is decided one word later and has
-w = 1, whatever held it.  Its wait is counted this way because a frame that
+w = 1, whatever held it.  A frame that cannot start at its natural start is
+decided at the first word at which it can start, or at which its wait
+reaches its state's drop limit (one word in resync, two in steady state).  Its wait is counted this way because a frame that
 started one word late would leave a latency one word above the minimum.  The
 transmit side
 keeps no queue of frames, so a frame that would wait too long is dropped.  The
@@ -451,7 +463,8 @@ resync          w = 0, and the lane returns to steady        w >= 1
 ==============  ===========================================  =====================================
 
 The lane enters resync after a transmit reset, after its FIFO is cleared and
-when a frame with the phase restart flag becomes visible.  That frame is often
+for the decision of a frame with the phase restart flag; a frame ahead of it
+is decided in the state before.  That frame is often
 dropped by the resync rule, so the lane keeps the flag and sets header flag
 [2] on the next frame that it sends, whichever frame that is.  A dropped frame
 advances the read pointer and increments TX_DROP_L.dropped.  A started frame
@@ -521,7 +534,8 @@ The APB slave follows APB3 on pclk.  apb_pready is the synchronized presetn,
 so it is 1 outside reset and every transfer completes in its first access
 cycle.  apb_prdata and apb_pslverr are registered in the setup phase and held
 through the access phase.  They are not cleared by reset, so a transfer held
-by apb_pready through a reset returns the reset values.  Reads return the
+by apb_pready through a reset returns the reset values, and the live loaded
+flags for STATUS.  Reads return the
 pclk-side copies and have no side effects.  An unmapped address (0x0C0 and
 above) gives
 apb_pslverr 1 and apb_prdata 0, and a write to it is ignored.  A write to a
@@ -530,29 +544,31 @@ ignored on write and read as 0.
 
 The register map is listed below.  L is a link and lane number from 0 to 7.
 
-=========  ==============  ======  ==========  ======================================================
-Address    Name            Access  Reset       Fields
-=========  ==============  ======  ==========  ======================================================
-0x000      ID              RO      see 10.1    [31:0] design identifier and revision
-0x004      CTRL            RW      0x0         [0] play_en, [1] load_en, [2] tag_check_en
-0x008      WINDOW_START    RW      0x0         [11:0] first BX of the window
-0x00C      BX_PRESET       RW      0x0         [11:0] BX loaded by a restart
-0x010+4L   OFFSET_L        RW      0x0         [11:0] link L's latency offset in crossings
-0x030+4L   WORD_DELAY_L    RW      0x0         [4:0] lane L's word delay
-0x050      STATUS          RO      0x0         [0] core loaded, [15:8] transmit loaded of lanes 7 to 0
-0x054      SYNC_COUNT      RO      0x0         [15:0] slips, [31:16] BX resets
-0x058      LOAD_COUNT      RO      0x0         [15:0] pairs written, [31:16] halves written alone
-0x05C      BX_NOW          RO      0x0         [11:0] BX counter at the last snapshot
-0x060+4L   SLIP_L          RO      0x0         [7:0] link L's slip
-0x080+4L   TX_SENT_L       RO      0x0         [15:0] frames started by lane L
-0x0A0+4L   TX_DROP_L       RO      0x0         [15:0] dropped by the start rule, [31:16] replaced by a delay decrease
-=========  ==============  ======  ==========  ======================================================
+=========  ==============  ======  =============================  ======================================================
+Address    Name            Access  Reset                          Fields
+=========  ==============  ======  =============================  ======================================================
+0x000      ID              RO      see 10.1                       [31:0] design identifier and revision
+0x004      CTRL            RW      0x0                            [0] play_en, [1] load_en, [2] tag_check_en
+0x008      WINDOW_START    RW      0x0                            [11:0] first BX of the window
+0x00C      BX_PRESET       RW      0x0                            [11:0] BX loaded by a restart
+0x010+4L   OFFSET_L        RW      0x0                            [11:0] link L's latency offset in crossings
+0x030+4L   WORD_DELAY_L    RW      0x0                            [4:0] lane L's word delay
+0x050      STATUS          RO      flags, not cleared by presetn  [0] core loaded, [15:8] transmit loaded of lanes 7 to 0
+0x054      SYNC_COUNT      RO      0x0                            [15:0] slips, [31:16] BX resets
+0x058      LOAD_COUNT      RO      0x0                            [15:0] pairs written, [31:16] halves written alone
+0x05C      BX_NOW          RO      0x0                            [11:0] BX counter at the last snapshot
+0x060+4L   SLIP_L          RO      0x0                            [7:0] link L's slip
+0x080+4L   TX_SENT_L       RO      0x0                            [15:0] frames started by lane L
+0x0A0+4L   TX_DROP_L       RO      0x0                            [15:0] dropped by the start rule, [31:16] replaced by a delay decrease
+=========  ==============  ======  =============================  ======================================================
 
 A write to WINDOW_START, BX_PRESET or OFFSET_L above 3563 stores 3563.  A
 write to WORD_DELAY_L above WORD_DELAY_DEPTH stores WORD_DELAY_DEPTH, so
 writing 31 and reading back gives the depth.  LOAD_COUNT, TX_SENT_L and
 TX_DROP_L wrap at 2^16.  The two fields of SYNC_COUNT depend on the revision
-(section 10.1).  Bit 8+L of STATUS is lane L's cfg_loaded.
+(section 10.1).  Bit 8+L of STATUS is lane L's cfg_loaded.  STATUS shows the
+domains' loaded flags through plain synchronizers, which presetn does not
+clear, so after presetn it returns the live flags (for example 0x0000C501).
 
 10.1 Revisions
 --------------
@@ -576,20 +592,30 @@ Revision    ID           SYNC_COUNT fields (slips in [15:0], BX        Synchroni
 The third stage moves the figures below by one core_clk cycle, 0.89 ns, in
 revision 3.  Each stays within the bound that this document gives for it.
 
-===================================================================  ==========  ==========  ==============
-Figure                                                               Revision 2  Revision 3  Bound
-===================================================================  ==========  ==========  ==============
-core logic running after core_rst_n rises                            edge r+2    edge r+3    RESET_RELEASE
-first ttc pulse honoured after core_rst_n                            edge r+3    edge r+4    section 4
-ld_ready rising after core_rst_n, at the earliest                    edge r+2    edge r+3    section 4
-CTRL write to playback, core_clk edges                               19 or 20    20 or 21    CONFIG_LATENCY
-STATUS core loaded flag after the core loads, pclk edges             3           4           STATUS_LATENCY
-first frame after tx_rstN_n to its second-half read, core_clk edges  4 or 5      5 or 6      section 4
-===================================================================  ==========  ==========  ==============
+================================================================================  ==========  ==========  ==============
+Figure                                                                            Revision 2  Revision 3  Bound
+================================================================================  ==========  ==========  ==============
+core logic running after core_rst_n rises                                         edge r+2    edge r+3    RESET_RELEASE
+first ttc pulse honoured after core_rst_n                                         edge r+3    edge r+4    section 4
+ld_ready rising after core_rst_n, at the earliest                                 edge r+2    edge r+3    section 4
+CTRL write to the earliest crossing that can play it, core_clk edges              19 or 20    20 or 21    CONFIG_LATENCY
+core_rst_n rising to the first STATUS read showing the core loaded, pclk edges    3           4           STATUS_LATENCY
+tx_clkN edge r to the second-half read of lane N's first frame, core_clk edges    4 or 5      5 or 6      section 4
+================================================================================  ==========  ==========  ==============
 
 The CTRL figure counts from the APB write's completion to slot 0 of the
-first crossing played, and takes the larger value when the write ends less
-than 0.25 ns ahead of a core_clk edge.  The header latency, the transmit
+earliest crossing that can play the new value.  The first crossing played
+starts there or at the next crossing boundary, up to 27 edges later.  The
+figure takes the larger value when the write ends less than 0.25 ns ahead of
+a core_clk edge.  The STATUS figure counts pclk edges from the rise of
+core_rst_n, the first pclk edge after the rise being edge 1, to the setup
+edge of the first read of STATUS that returns bit 0 set, with the core_clk
+edge at which the core loads 0.10 to 0.80 ns after edge 1.  The transmit
+figure counts from the first core_clk edge after tx_clkN edge r to the access
+edge of the second-half read of the first frame that lane N sends after
+tx_rstN_n.  It is the least count over the slot phases, and takes the
+smaller value when that core_clk edge lies 0.60 to 0.82 ns after tx_clkN
+edge r.  The header latency, the transmit
 start rule and every tx_clk and pclk figure are the same in all three
 revisions.
 

@@ -390,8 +390,8 @@ the predicted access removes that fault (*sunlight-inj Design Review*, C4).
 5.5 Load Pairing and Restart Guard
 ----------------------------------
 
-The load port registers every beat at its pins and queues up to four beats,
-each queue entry behind a clock gate.  ld_ready is the port's ready register
+The load port registers every beat at its pins and holds up to four beats in
+all, its input register included, each queue entry behind a clock gate.  ld_ready is the port's ready register
 gated by the synchronized core reset, so it falls as soon as the core reset
 asserts.  A first half is held until the next beat.  A first half followed by
 its own second half is written as a pair in two consecutive write slots of
@@ -558,12 +558,16 @@ frame becomes visible, unless the previous frame is still being sent, in which
 case it starts right after it.  A ten-word frame is 0.62 ps shorter than a
 crossing, so a frame that queued behind another would keep the extra latency
 for thousands of crossings.  The side therefore allows a wait of one word in
-steady state and drops a frame whole at a wait of two, counting it.  When a
-frame with the phase restart flag becomes visible, and after a transmit reset
+steady state and drops a frame whole at a wait of two, counting it.  For the
+decision of a frame with the phase restart flag, and after a transmit reset
 or a FIFO clear, the lane is in resync and drops every frame that would wait
-at all, until one starts at its natural start.  The side decides on one
-frame per word, so a frame that became visible at the same word as a frame
-that is dropped has waited one word and is dropped too in resync.  The frame
+at all, until one starts at its natural start.  A frame ahead of the flagged
+one is decided in the state before.  The side decides on one frame per word,
+so a frame that became visible at the same word as a frame that is dropped
+has waited one word and is dropped too in resync.  A frame that cannot start
+at its natural start is decided at the first word at which it can start, or
+at which its wait reaches its state's drop limit (one word in resync, two in
+steady state).  The frame
 with the phase
 restart flag is often dropped by that rule, so the lane keeps the flag and
 sets header flag [2] on the next frame that it sends.  The header latency is
