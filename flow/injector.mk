@@ -53,13 +53,20 @@ endef
 # ------------------------------------------------------------------------------
 # Lane views
 # ------------------------------------------------------------------------------
-# The lane's hand-off views once they are built, else an abstract and slow
-# model written from the lane's placement.
+# The lane's hand-off views once they are built, else an abstract and a
+# model at each corner written from the lane's placement, so that the top's
+# early check times the lanes' arcs at all three.
 
-$(INJECTOR_ABSTRACT)/lane.lef $(INJECTOR_ABSTRACT)/lane_SS.lib &: lane-place constraints/lane_model.sdc flow/injector/lane_abstract.tcl
+INJECTOR_ABSTRACT_VIEWS := $(INJECTOR_ABSTRACT)/lane.lef $(INJECTOR_ABSTRACT)/lane_SS.lib \
+                           $(INJECTOR_ABSTRACT)/lane_TT.lib $(INJECTOR_ABSTRACT)/lane_FF.lib
+
+$(INJECTOR_ABSTRACT_VIEWS) &: lane-place constraints/lane_model.sdc flow/common/corners.tcl flow/injector/lane_abstract.tcl
 	@mkdir -p $(INJECTOR_ABSTRACT)
-	env LANE_IN=$(BUILD)/lane/place.odb LANE_MODEL_SDC=constraints/lane_model.sdc LANE_ABSTRACT=$(INJECTOR_ABSTRACT) \
-	    $(PNR) flow/injector/lane_abstract.tcl > $(INJECTOR_BUILD)/lane_abstract.log 2>&1
+	for corner in SS TT FF; do \
+	    env LANE_IN=$(BUILD)/lane/place.odb LANE_MODEL_SDC=constraints/lane_model.sdc LANE_ABSTRACT=$(INJECTOR_ABSTRACT) \
+	        SESSION_CORNERS=$$corner $(PNR) flow/injector/lane_abstract.tcl > $(INJECTOR_BUILD)/lane_abstract_$$corner.log 2>&1 \
+	        || { tail -n 20 $(INJECTOR_BUILD)/lane_abstract_$$corner.log; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -278,8 +285,11 @@ check-floorplan-ci: check-floorplan-injector check-floorplan-injector-negative
 # The early check reads the synthesized netlist, because the placed DEF's
 # lane pins must match the lane's final abstract, which a fresh checkout has
 # not built; the top's placement is held to its targets by the floorplan check.
-injector-early: injector-synth
-	signoff run signoff/injector.toml -j $(THREADS) --early $(INJECTOR_BUILD)/synth.v
+# The lanes are timed by the views that synthesis read, at SS, TT and FF, so
+# that paths through them, the exceptions on their pins and unconstrained
+# endpoints are judged.
+injector-early: injector-synth $(INJECTOR_LANE_VIEWS)/lane_TT.lib $(INJECTOR_LANE_VIEWS)/lane_FF.lib
+	signoff run signoff/injector.toml -j $(THREADS) --early $(INJECTOR_BUILD)/synth.v -D lane_views=$(INJECTOR_LANE_VIEWS)
 
 injector-picture: injector-place
 	PICTURE_DEF=$(INJECTOR_BUILD)/place.def PICTURE_PNG=$(INJECTOR_BUILD)/place.png \

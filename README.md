@@ -95,7 +95,7 @@ command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, `signoff run --early` on both levels, and the floorplan checks with their negative cases |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
 | `make signoff` | both levels to GDS and hand-off views, the sign-off command on the lane and on the top, then the project's own target scripts |
 | `make signoff-scripts-negative` | every own check on its bad inputs, each of which must fail |
 | `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
