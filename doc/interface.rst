@@ -164,8 +164,11 @@ core_rst_n  Clears the slot scheduler, the BX and slot counters, every slip, the
             load port, the read bus and the core side of all eight lanes.  The
             core copy of the configuration returns to its reset values and the
             core loaded flag clears.  ld_ready is 0 from the moment the reset
-            asserts.  Beats held in the load port are discarded.  Each lane
-            clears its FIFO by the clear handshake (*sunlight-inj
+            asserts.  Beats held in the load port are discarded.  A pair whose
+            first write has taken its chip enable when the reset asserts is
+            written whole, the second write taking its chip enable at the
+            first core_clk edge in reset.  Any other pair is not written.
+            Each lane clears its FIFO by the clear handshake (*sunlight-inj
             Specification*, section 7.2).  Its transmit side finishes the frame
             that it is sending when the clear request reaches it, with its
             trailer, and then sends idle words.  Frames committed to the FIFO

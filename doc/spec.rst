@@ -391,16 +391,18 @@ the predicted access removes that fault (*sunlight-inj Design Review*, C4).
 ----------------------------------
 
 The load port registers every beat at its pins and holds up to four beats in
-all, its input register included, each queue entry behind a clock gate.  ld_ready is the port's ready register
-gated by the synchronized core reset, so it falls as soon as the core reset
-asserts.  A first half is held until the next beat.  A first half followed by
-its own second half is written as a pair in two consecutive write slots of
-one group (positions 4 and 5, or 5 and 6), so no read of the link falls
-between the two writes and a row reloaded while it plays is sent either whole
-old or whole new.  A half without a partner is written alone.  Once a first
-half has been released to be written alone, by a beat that is not its partner
-or by the pair timeout, the decision is kept until the write, so a partner
-that arrives later is written alone as well.
+all, its input register included, each queue entry behind a clock
+gate.  ld_ready is the port's ready register gated by the synchronized core
+reset, so it falls as soon as the core reset asserts.  A first half is held
+until the next beat.  A first half followed by its own second half is written
+as a pair in two consecutive write slots of one group (positions 4 and 5, or 5
+and 6), so no read of the link falls between the two writes and a row reloaded
+while it plays is sent either whole old or whole new.  A core reset does not
+cut a pair, because the write bus keeps the chip enable of a pair's second
+write at the first edge in reset.  A half without a partner is written
+alone.  Once a first half has been released to be written alone, by a beat that
+is not its partner or by the pair timeout, the decision is kept until the
+write, so a partner that arrives later is written alone as well.
 
 A pair is started only if no restart will take effect before its second
 write.  The grant is made from the scheduler's stage registers of the two
