@@ -3,7 +3,9 @@
 # ==============================================================================
 
 source [file dirname [info script]]/corner_views.tcl
+source [file dirname [info script]]/targets.tcl
 source flow/common/generated.tcl
+source flow/common/metal.tcl
 
 set views $::env(INJECTOR_VIEWS)
 file mkdir $views
@@ -15,7 +17,103 @@ source $platform/setRC.tcl
 # Abstract
 # ------------------------------------------------------------------------------
 
+# Every layer in use is blocked over the whole die, but for the layer of the
+# reserved tracks, which the chip routes over the block.  That layer is
+# blocked exactly where the block has metal, less the pins that the abstract
+# shows already, with no margin, so that every reserved track stays open.
+
 write_abstract_lef -bloat_occupied_layers $views/injector.lef
+
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer [lindex $target(reserved_tracks) 0]]
+
+# Wires, vias and straps of the top's nets, and its pins
+set metal {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            lappend metal {*}[metal_boxes $box $layer]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [wire_metal $wire] {
+            if {[lindex $shape 0] eq $layer} {
+                lappend metal [lrange $shape 1 end]
+            }
+        }
+    }
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pins {*}[metal_boxes $box $layer]
+        }
+    }
+}
+
+# Obstructions and pins of the lanes, memories and cells placed in the top
+set master_metal {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] eq $layer} {
+                dict lappend master_metal [$master getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set placed 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $master_metal $name]} {
+        continue
+    }
+    incr placed
+    set transform [$inst getTransform]
+    foreach box [dict get $master_metal $name] {
+        set rect [odb::Rect]
+        $rect init {*}$box
+        $transform apply $rect
+        lappend metal [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+}
+
+set obstruction [odb::subtractSet [odb::orSets [lmap box $metal { odb::newSetFromRect {*}$box }]] \
+                                  [odb::orSets [lmap box $pins { odb::newSetFromRect {*}$box }]]]
+set rects {}
+set area  0.0
+foreach rect [odb::getRectangles $obstruction] {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$rect $edge] }]]
+    set area [expr {$area + [ord::dbu_to_microns [$rect dx]] * [ord::dbu_to_microns [$rect dy]]}]
+}
+puts [format "handoff: %s obstruction of %d rectangles, %.3f um2, from %d shapes of the top and %d instances, %d pin shapes left to the pins" \
+    [$layer getName] [llength $rects] $area [llength $metal] $placed [llength $pins]]
+
+# The writer's whole-die rectangle on the layer gives way to these
+set file [open $views/injector.lef]
+set text [read $file]
+close $file
+set obs [string last "\n  OBS\n" $text]
+set pattern "\n    LAYER [$layer getName] ;\n(?:     RECT \[^\n\]*\n)+"
+if {$obs < 0 || ![regexp -indices -start $obs $pattern $text found]} {
+    error "handoff: no [$layer getName] obstruction in the written abstract"
+}
+set replacement "\n    LAYER [$layer getName] ;\n[join $rects \n]\n"
+if {![llength $rects]} {
+    set replacement "\n"
+}
+set file [open $views/injector.lef w]
+puts -nonewline $file [string replace $text {*}$found $replacement]
+close $file
+
 mark_generated $views/injector.lef "make injector-views (flow/injector/handoff.tcl)"
 
 # ------------------------------------------------------------------------------

@@ -1,7 +1,8 @@
 # ==============================================================================
 # targets.tcl    Top floorplan and scan targets
 # ==============================================================================
-# Read by the floorplan and by the floorplan check, so both hold the same values.
+# Read by the floorplan, its check, the abstract and the reserved-track check,
+# so all hold the same values.
 
 # Placed cells and lane footprints over the core free of memories, in percent
 set target(utilization)         46.0
