@@ -236,7 +236,7 @@ injector-models: injector-finish $(INJECTOR_BUILD)/model_func.sdc $(INJECTOR_BUI
 
 injector-views: injector-models
 	$(call injector_stage,handoff,$(INJECTOR_BUILD)/final.odb $(INJECTOR_CORNER_VIEWS) $(INJECTOR_MODES) flow/common/generated.tcl \
-	        flow/common/metal.tcl flow/injector/targets.tcl flow/injector/handoff.tcl,\
+	        flow/injector/targets.tcl flow/injector/handoff.tcl,\
 	    $(INJECTOR_HANDOFF)/injector.lef,\
 	    env INJECTOR_BUILD=$(INJECTOR_BUILD) INJECTOR_VIEWS=$(INJECTOR_HANDOFF) $(PNR) flow/injector/handoff.tcl)
 	cp $(INJECTOR_BUILD)/final.gds $(INJECTOR_HANDOFF)/injector.gds

@@ -13,7 +13,6 @@ if {[info exists ::env(CHECK_VIEWS)]} {
     source flow/common/kit.tcl
 }
 source $::env(CHECK_TARGETS)
-source flow/common/metal.tcl
 
 read_def $::env(CHECK_DEF)
 read_sdc $::env(CHECK_SDC)
@@ -44,6 +43,42 @@ proc matches_any {name patterns} {
         }
     }
     return 0
+}
+
+# Metal of a routed net as {layer xMin yMin xMax yMax}, via enclosures
+# included.  The path iterator hands out one shape object that each step
+# overwrites, so every shape is read as it comes.
+proc wire_metal {wire} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            if {![$shape isVia]} {
+                lappend found [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set box [$via getBBox]
+            set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+            foreach part [$via getBoxes] {
+                if {[[$part getTechLayer] getType] eq "ROUTING"} {
+                    lappend found [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+                                       [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 set die  [$block getDieArea]
@@ -382,7 +417,30 @@ if {[info exists target(facing)]} {
 # ------------------------------------------------------------------------------
 # {layer offset pitch}: tracks at offset plus a whole number of pitches from
 # the die's origin, across the layer's direction, carry no wire, via
-# enclosure, strap or pin of any net.
+# enclosure, strap or pin of any net.  Supply vias are placed by their
+# origin, wire vias by their centre.
+
+proc metal_boxes {box layer} {
+    set found {}
+    if {![$box isVia]} {
+        if {[$box getTechLayer] eq $layer} {
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        return $found
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    lassign [$box getViaXY] x y
+    foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq $layer} {
+            lappend found [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                               [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+    }
+    return $found
+}
 
 if {[info exists target(reserved_tracks)]} {
     lassign $target(reserved_tracks) layer_name offset pitch

@@ -5,7 +5,6 @@
 source [file dirname [info script]]/corner_views.tcl
 source [file dirname [info script]]/targets.tcl
 source flow/common/generated.tcl
-source flow/common/metal.tcl
 
 set views $::env(INJECTOR_VIEWS)
 file mkdir $views
@@ -27,28 +26,71 @@ write_abstract_lef -bloat_occupied_layers $views/injector.lef
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer [lindex $target(reserved_tracks) 0]]
 
-# Wires, vias and straps of the top's nets, and its pins
+proc corners {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc via_metal {via dx dy layer} {
+    set found {}
+    foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq $layer} {
+            lappend found [list [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+                               [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+        }
+    }
+    return $found
+}
+
+# Straps, wires, patches and vias of the top's nets, and its pins.  The
+# wires are read with the shape iterator, because the path iterator leaves
+# out the router's patches.  The iterator fills one shape object that each
+# step overwrites, so every shape is read as it comes.
 set metal {}
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            lappend metal {*}[metal_boxes $box $layer]
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend metal [corners $box]
+                }
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lappend metal {*}[via_metal $via {*}[$box getViaXY] $layer]
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [wire_metal $wire] {
-            if {[lindex $shape 0] eq $layer} {
-                lappend metal [lrange $shape 1 end]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            if {[$shape getTechLayer] eq $layer} {
+                lappend metal [corners $shape]
             }
+            continue
         }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        lappend metal {*}[via_metal $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] $layer]
     }
 }
 set pins {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            lappend pins {*}[metal_boxes $box $layer]
+            if {[$box getTechLayer] eq $layer} {
+                lappend pins [corners $box]
+            }
         }
     }
 }
@@ -65,7 +107,7 @@ foreach library [[ord::get_db] getLibs] {
         }
         foreach box $boxes {
             if {[$box getTechLayer] eq $layer} {
-                dict lappend master_metal [$master getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                dict lappend master_metal [$master getName] [corners $box]
             }
         }
     }
@@ -82,7 +124,7 @@ foreach inst [$block getInsts] {
         set rect [odb::Rect]
         $rect init {*}$box
         $transform apply $rect
-        lappend metal [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend metal [corners $rect]
     }
 }
 
