@@ -15,7 +15,8 @@ include tools/xcheck.mk
         check-cells check-cells-negative \
         flat-timing flat-timing-negative flat-timing-unclocked-negative \
         scan-shift scan-shift-negative \
-        xcheck xcheck-negative placed-netlists power-levels power-levels-negative
+        xcheck xcheck-negative placed-netlists power-levels power-levels-negative \
+        check-reserved-tracks check-reserved-tracks-negative
 
 TARGETS_BUILD   := $(BUILD)/targets
 SIGNOFF_THREADS ?= $(THREADS)
@@ -86,7 +87,7 @@ FINAL_MODELS := TOP_MODEL_VIEWS=$(BUILD)/injector/views TOP_MODEL_REFERENCE=$(BU
 signoff-scripts:
 	@status=0; \
 	for check in check-cells scan-shift shift-exit xcheck check-clocks offset-table flat-timing \
-	             model-shift-check model-arcs-compare sync-stages power-levels; do \
+	             model-shift-check model-arcs-compare sync-stages power-levels check-reserved-tracks; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -98,7 +99,7 @@ signoff-scripts-negative:
 	             flat-timing-negative flat-timing-unclocked-negative \
 	             model-shift-check-negative model-arcs-compare-negative model-merge-negative \
 	             sync-stages-negative sync-stages-mtbf-negative sync-stages-placement-negative \
-	             power-levels-negative; do \
+	             power-levels-negative check-reserved-tracks-negative; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts-negative: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -422,3 +423,60 @@ power-levels-negative:
 	  echo "power-levels-negative: the check passed a top without its lanes' power"; exit 1; \
 	fi; \
 	expect_failure $(POWER_BUILD)/negative.log power-levels-negative "the lanes count 0.00 mW"
+
+# ------------------------------------------------------------------------------
+# Reserved M7 tracks in the routed layout and the abstract
+# ------------------------------------------------------------------------------
+# The top's GDS holds the lanes' layouts, each of which must be there.  The
+# memories have no layout, so their metal is read from the kit's abstract.
+
+TRACKS_BUILD  := $(TARGETS_BUILD)/tracks
+TOP_FINAL_GDS ?= $(BUILD)/injector/final.gds
+TOP_ABSTRACT  ?= $(BUILD)/injector/views/injector.lef
+TRACKS_KIT    := flow/injector/targets.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/KLayout/asap7.lyt
+TRACKS_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+TRACKS_CHECK   = $(TRACKS_PYTHON) scripts/check_reserved_tracks.py \
+                 --targets flow/injector/targets.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --block lane --block-lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+check-reserved-tracks:
+	@mkdir -p $(TRACKS_BUILD)
+	@$(TARGETS_VERDICT); \
+	$(TRACKS_CHECK) --gds $(TOP_FINAL_GDS) --abstract $(TOP_ABSTRACT) \
+	    > $(TRACKS_BUILD)/check_reserved_tracks.log 2>&1 || { verdict $(TRACKS_BUILD)/check_reserved_tracks.log; exit 1; }; \
+	verdict $(TRACKS_BUILD)/check_reserved_tracks.log
+
+# The abstract with M7 blocked over the whole die, as the writer's
+# occupied-layer mode leaves it, then the abstract without any M7 shape,
+# then the layout with a 2 um wire on the reserved track nearest the centre
+check-reserved-tracks-negative:
+	@mkdir -p $(TRACKS_BUILD)
+	$(PYTHON) tests/cases/reserved_tracks/bad_abstract.py whole_die flow/injector/targets.tcl \
+	    $(TOP_ABSTRACT) $(TRACKS_BUILD)/whole_die.lef
+	$(PYTHON) tests/cases/reserved_tracks/bad_abstract.py bare flow/injector/targets.tcl \
+	    $(TOP_ABSTRACT) $(TRACKS_BUILD)/bare.lef
+	$(TRACKS_PYTHON) tests/cases/reserved_tracks/shape_on_track.py $(TRACKS_KIT) \
+	    $(TOP_FINAL_GDS) $(TRACKS_BUILD)/shape_on_track.gds
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(TRACKS_CHECK) --gds $(TOP_FINAL_GDS) --abstract $(TRACKS_BUILD)/whole_die.lef \
+	    > $(TRACKS_BUILD)/negative_whole_die.log 2>&1; then \
+	  echo "check-reserved-tracks-negative: the check passed an abstract that blocks all of M7"; exit 1; \
+	fi; \
+	expect_failure $(TRACKS_BUILD)/negative_whole_die.log check-reserved-tracks-negative \
+	    "^FAIL abstract_tracks +2050 M7 tracks .* 2050 faults: M7 on 0\.016, " && \
+	expect_failure $(TRACKS_BUILD)/negative_whole_die.log check-reserved-tracks-negative "^PASS layout_tracks "
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(TRACKS_CHECK) --gds $(TOP_FINAL_GDS) --abstract $(TRACKS_BUILD)/bare.lef \
+	    > $(TRACKS_BUILD)/negative_bare.log 2>&1; then \
+	  echo "check-reserved-tracks-negative: the check passed an abstract without M7"; exit 1; \
+	fi; \
+	expect_failure $(TRACKS_BUILD)/negative_bare.log check-reserved-tracks-negative \
+	    "^FAIL abstract_cover .* open in the abstract" && \
+	expect_failure $(TRACKS_BUILD)/negative_bare.log check-reserved-tracks-negative "^PASS abstract_tracks "
+	@$(TARGETS_EXPECT_FAILURE); \
+	if $(TRACKS_CHECK) --gds $(TRACKS_BUILD)/shape_on_track.gds --abstract $(TOP_ABSTRACT) \
+	    > $(TRACKS_BUILD)/negative_shape.log 2>&1; then \
+	  echo "check-reserved-tracks-negative: the check passed a wire on a reserved track"; exit 1; \
+	fi; \
+	expect_failure $(TRACKS_BUILD)/negative_shape.log check-reserved-tracks-negative \
+	    "^FAIL layout_tracks .* 1 faults: M7 on [0-9.]+, [0-9.]+ to [0-9.]+ um along$$"
