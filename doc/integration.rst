@@ -361,10 +361,23 @@ Every third M7 track is kept free over the whole block for the chip's
 trigger buses, for signal and supply metal alike (*sunlight-inj
 Specification*, section 3).  On the 64 nm M7 grid the reserved tracks lie at
 x = 0.016 + 0.192 k um from the die's west edge, 2,050 of them across the
-die, and the layout draws a routing obstruction along each.  In the final
-layout of commit 4db05ab no wire, via or strap of the block touches a
-reserved track.  The top's abstract blocks the whole of M7, so the reserved
-tracks are free in the layout but not open in the abstract.
+die, and the layout draws a routing obstruction along each.  A track is
+free where no metal reaches into the band of 16 nm, half the M7 width,
+either side of its centre.
+
+The top's abstract blocks M1 to M6 and the threshold layers over the whole
+die.  On M7 it holds the supply straps of section 7.1 as the VDD and VSS
+pins, and the top's other M7 metal, its signal wires and their via
+enclosures, as obstructions drawn exactly and with no margin.  The lanes
+and the SRAMs have no M7 metal.  Every reserved track is therefore open to
+the chip's router over the block.
+
+The own check ``make check-reserved-tracks``, which ``make signoff`` runs,
+shows both.  It reads the top's routed GDS, which holds the lanes' layouts,
+with the SRAMs' metal taken from their abstract because their cells are
+empty, and fails on any M7 shape on a reserved track.  It fails in the same
+way on any M7 OBS or PIN rectangle of the written abstract, and also where
+the layout has M7 metal that the abstract's M7 shapes do not cover.
 
 8. Static IR Drop
 =================
@@ -412,9 +425,9 @@ both states of scan_clk, which moved the functional arcs by up to 19 ps.
 View         Lane                                         Top
 ===========  ===========================================  ===========================================
 abstract     lane.lef, pins on M5 (read bus, core side,   injector.lef, pins as in section 2, VDD and
-             configuration, status and scan on the north  VSS on M7 as in section 7.1, M1 to M7
-             edge, PHY word, tx_clk and tx_rst_n on the   blocked over the outline
-             south edge), VDD and VSS on M5, M1 to M5
+             configuration, status and scan on the north  VSS on M7 as in section 7.1, M1 to M6
+             edge, PHY word, tx_clk and tx_rst_n on the   blocked over the outline, M7 blocked under
+             south edge), VDD and VSS on M5, M1 to M5     its own metal alone (section 7.3)
              blocked over the outline
 models       lane_SS.lib, lane_TT.lib, lane_FF.lib, both  injector_SS.lib, injector_TT.lib,
              modes                                        injector_FF.lib, both modes
