@@ -15,20 +15,23 @@ west to east.  It is built in ASAP7 for a core_clk period of 891.1 ps at SS
 straps on M7, and to the views of section 9.  What is seen at the ports is
 specified in *sunlight-inj Interface*.
 
-Release 2.1 is revision 3 of both levels with the core_clk entry moved to
-the north edge (*sunlight-inj Specification*, sections 15 and 16).  Its
-figures come from the release build of commit 66f704d and its sign-off
-runs, named in runs/release-2.1.rst, where a figure names release 2.1.  In
-those runs the top holds 44,947 placed function cells of its own and 580
-spare cells (5,865.0 um2 in all), each lane 12,306 and 232 (2,344.1 um2),
-and the top draws 158.3 mW at SS on the workload run, the eight lanes'
+Release 2.2 is revision 3 of both levels with the core_clk entry on the
+north edge (*sunlight-inj Specification*, sections 15 and 16) and a pair
+written whole across a core reset (*sunlight-inj Interface*, section 4).
+Its figures come from the release build of commit 817e156 and its sign-off
+runs, named in runs/release-2.2.rst, where a figure names release 2.2.
+Figures that name release 2.1 come from the layout of commit 66f704d, whose
+floorplan, pins and clock structure release 2.2 keeps.  In the runs of
+release 2.2 the top holds 41,667 placed function cells of its own and 580
+spare cells (5,430.1 um2 in all), each lane 12,306 and 232 (2,344.1 um2),
+and the top draws 158.2 mW at SS on the workload run, the eight lanes'
 16.5 mW included.  The lane is that of release 2.0.  The outline, the power
 grid and the macro places are those of release 1.0, since the floorplan and
 grid scripts place them as before, so the figures that name the layout of
 commit 4db05ab still describe them.  The pins of release 2.1 are those of
 section 2.2.  Release 2.0 (commit 1a5ab6e) took core_clk in on the west
-edge, and releases 1.1, 1.2 and 2.0 are recorded in runs/, each building
-from its own commit.
+edge, and releases 1.1 to 2.1 are recorded in runs/, each building from its
+own commit.
 
 2. Outline and Pins
 ===================
@@ -109,19 +112,19 @@ u_lane7  348.912 to 387.954  354.012 to 384.828       369.084     384.924
 The four clock families are listed below with the planned periods and
 uncertainties of *sunlight-inj Specification*, section 2, and the measured
 clock arrival at the registers that each one clocks.  The mean arrivals at
-the top's registers come from run injector-signoff-12 of release 2.1, and
+the top's registers come from run injector-signoff-13 of release 2.2, and
 the latest arrivals at the lanes' registers from the own checks of release
-2.1, which time both levels flat.
+2.2, which time both levels flat.
 
 ==========  ============  ========  ==========  ==========================  =========================
 Clock       Port          Period    Setup unc.  Registers                   Arrival, SS and FF (ps)
 ==========  ============  ========  ==========  ==========================  =========================
-core_clk    north edge    891.1 ps  26.7 ps     top registers               280.7 and 184.0
-                                                lane registers (latest)     374.7 and 257.8
-tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        222.2 to 223.7 and
-            under lane N                                                    141.1 to 142.0
-pclk        west edge     10 ns     300 ps      APB slave and registers     289.9 and 197.7
-scan_clk    east edge     10 ns     300 ps      top registers, shift only   453.0 and 314.0
+core_clk    north edge    891.1 ps  26.7 ps     top registers               276.1 and 184.5
+                                                lane registers (latest)     367.6 and 251.8
+tx_clk0..7  south edge,   2495 ps   74.8 ps     lane N only (latest)        221.6 to 223.5 and
+            under lane N                                                    140.9 to 141.9
+pclk        west edge     10 ns     300 ps      APB slave and registers     290.7 and 198.3
+scan_clk    east edge     10 ns     300 ps      top registers, shift only   458.9 and 322.5
 ==========  ============  ========  ==========  ==========================  =========================
 
 Hold uncertainty is 8 ps for all clocks.  In shift mode scan_clk clocks the
@@ -174,9 +177,9 @@ In the layout of release 2.1 the core_clk mux stands beside its port in the
 core row nearest the north edge, 0.2 um east of the pin, and the pclk mux
 26.0 um in from the west edge at its port's height.  Each AND gate lies 1.2
 to 2.2 um north of its lane's core_clk pin.  In the own checks of release
-2.1 the lag is 92.1 to 95.8 ps at SS and 59.2 to 62.8 ps at FF, and the flat timing of both
-levels meets hold in shift mode by 27.5 ps at SS and misses it by 5.9 ps
-at FF at two scan outputs driven from lane 7 (README, open items).
+2.2 the lag is 93.1 to 97.0 ps at SS and 60.4 to 63.6 ps at FF, and the
+flat timing of both levels meets hold in shift mode by 26.2 ps at SS and
+9.7 ps at FF.
 
 4. Resets
 =========
@@ -214,16 +217,16 @@ ttc_bx_reset.  During presetn apb_pready is 0.
 -------------------------------
 
 The injector holds the synchronizers listed below, with their MTBF on the
-routed layouts of release 2.1 (run of 66f704d) at SS and 100 C
+routed layouts of release 2.2 (run of 817e156) at SS and 100 C
 (*sunlight-inj Specification*, section 9.4; run record
 runs/synchronizers-2.rst).  Each lane synchronizer is counted once for
 each of the eight lanes.  The chip's four injectors together fail once in
-2.7e13 years against a target of 1,000 years.
+2.9e13 years against a target of 1,000 years.
 
 ==========  ======  =================================================  ======================
 Clock       Stages  Synchronizers in one injector                      MTBF, one injector
 ==========  ======  =================================================  ======================
-core_clk    3       40 in the lanes (read pointer, clear request and   1.1e14 years
+core_clk    3       40 in the lanes (read pointer, clear request and   1.2e14 years
                     acknowledge), 3 at the top (configuration
                     request, status acknowledge, core reset)
 tx_clkN     2       64 in the lanes (write pointer, clear request and  6.6e30 years
@@ -377,7 +380,9 @@ shows both.  It reads the top's routed GDS, which holds the lanes' layouts,
 with the SRAMs' metal taken from their abstract because their cells are
 empty, and fails on any M7 shape on a reserved track.  It fails in the same
 way on any M7 OBS or PIN rectangle of the written abstract, and also where
-the layout has M7 metal that the abstract's M7 shapes do not cover.
+the layout has M7 metal that the abstract's M7 shapes do not cover.  In the
+release run of commit 817e156 it passed on all 2,050 tracks, with 28,180
+M7 obstruction and 146 pin rectangles in the abstract.
 
 8. Static IR Drop
 =================
@@ -392,10 +397,10 @@ included.
 =====  ======  =====  ===============  ========================================  ===================
 Level  Limit   Rail   Drop             Worst place                               Run
 =====  ======  =====  ===============  ========================================  ===================
-top    2.0%    VDD    0.78% (4.89 mV)  SRAM clock buffer at 150.8, 128.8 um      injector-signoff-11
-top    2.0%    VSS    0.73% (4.60 mV)  SRAM clock buffer at 63.9, 316.4 um       injector-signoff-11
-lane   1.0%    VDD    0.23% (1.46 mV)  core_clk root buffer at 19.1, 74.3 um     lane-signoff-9
-lane   1.0%    VSS    0.21% (1.32 mV)  core_clk root buffer at 19.1, 74.5 um     lane-signoff-9
+top    2.0%    VDD    0.91% (5.74 mV)  SRAM clock buffer at 151.0, 316.7 um      injector-signoff-13
+top    2.0%    VSS    0.81% (5.08 mV)  SRAM clock buffer at 63.9, 316.4 um       injector-signoff-13
+lane   1.0%    VDD    0.23% (1.46 mV)  core_clk root buffer at 19.1, 74.3 um     lane-signoff-11
+lane   1.0%    VSS    0.21% (1.32 mV)  core_clk root buffer at 19.1, 74.5 um     lane-signoff-11
 =====  ======  =====  ===============  ========================================  ===================
 
 The worst drops of the two levels add to 1.01% on VDD and 0.94% on VSS,

@@ -104,3 +104,7 @@ lane-signoff-10,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,66f704d
 injector-signoff-12,injector,signoff,104.7,0.0,8.8,0,0,5865.0,44947,580,66.8,66f704d
 lane-release-7,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,66f704d
 injector-release-6,injector,release,104.7,0.0,8.8,0,0,5865.0,44947,580,66.8,66f704d
+lane-signoff-11,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,817e156
+injector-signoff-13,injector,signoff,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,817e156
+lane-release-8,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,817e156
+injector-release-7,injector,release,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,817e156

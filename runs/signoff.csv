@@ -1,20 +1,20 @@
 name,figure,value
 injector,bench_header_latency_ns,17.822
 injector,bench_payload_bits_per_crossing,512
-injector,cell_area_um2,5865.02
+injector,cell_area_um2,5430.15
 injector,core_area_um2,126286
 injector,die_area_um2,129388
 injector,excepted_endpoints,1588
 injector,exceptions,24
 injector,header_latency_spread_ns,0
-injector,hold_slack_ns,0.008769
+injector,hold_slack_ns,0.009706
 injector,max_delays_ns,14.6336
 injector,period_ns,0.8911
-injector,power_mw,158.334
-injector,setup_slack_ns,0.104652
-injector,synth_cells,17465
-injector,timed_endpoints,33059
-injector,wire_length_um,1.08363e+06
+injector,power_mw,158.157
+injector,setup_slack_ns,0.102634
+injector,synth_cells,17479
+injector,timed_endpoints,33081
+injector,wire_length_um,1.16744e+06
 injector_rev2,bench_header_latency_ns,17.822
 injector_rev2,bench_payload_bits_per_crossing,512
 injector_rev2,cell_area_um2,6036.54
