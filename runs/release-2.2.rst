@@ -1,0 +1,299 @@
+Release 2.2: a pair whole across a core reset, and the top's M7 abstract
+=========================================================================
+
+Release 2.2 is built from commit 817e156.  A clean clone of the
+repository, with the locked limits beside it and build/ as an empty
+folder, ran ``make signoff SIGNOFF_THREADS=8``.  It builds both levels from
+the RTL to GDS and hand-off views with the flow's four threads, runs the
+sign-off command with ``--record`` on the lane and on the top, and then the
+project's own target scripts.  The sign-off command was then run with
+``--release`` on each level, each into a folder of its own, and ``make
+release-views`` wrote the release folder.
+
+Every check of the sign-off command passed on both levels except the lock,
+and, on the top, the levels check, which fails because the lane's run
+failed the lock.  The lock fails because three testbench files differ from
+their locked copies (*Lock*).  Release 2.2 is therefore not signed off.
+Release 2.0 (commit 1a5ab6e) stays the last signed-off release.
+
+The clone was made at commit 3436913.  The locked files were copied in,
+and the three testbench files then checked out again from the commit,
+since the copy puts back their locked versions.  Four commits that change only the
+committed abstracts and models of the top, the offset table and the
+pending list followed it while the run went on, and were pulled into the
+clone before the checks that read them ran (the top's sign-off for the
+abstracts, its own scripts for the offset table).  No stage of the flow
+reads those files, and every stage's digest is the same at both commits.
+The clone's final DEFs and written abstracts equal those of the working
+build at the release commit.
+
+Changes from release 2.1
+------------------------
+
+* A core reset no longer tears a row written as a pair.  The chip enable
+  of a pair's second write was cleared at the first core_clk edge in reset,
+  while its first write had already reached the even bank, so the row kept
+  a new first half and an old second half, with a good CRC and no flag,
+  until it was loaded again.  The load port now tells the write bus when
+  the granted write is the second of a pair, and the write bus keeps that
+  enable at the reset edge (*sunlight-inj Interface*, section 4).  The pair
+  write is the only write or transfer of more than one cycle that the core
+  reset could cut: a read pair that the reset cuts is dropped whole by the
+  lane's input register and first-half holder, and the held-word transfers
+  are not cut by a reset of their source (*sunlight-inj Interface*,
+  section 11).
+* reset_core cuts a pair at each core_clk edge from its second beat to its
+  second write, at each of the seven write-slot positions, and the
+  scoreboard accepts a row near a core reset only whole old or whole new
+  (*Pair cut by a core reset*).
+* The top's abstract blocks M7 only under the top's own M7 metal, so every
+  reserved M7 track is open to the chip's router.  make check-reserved-tracks,
+  which make signoff runs, reads the routed GDS and the written abstract
+  (*Reserved M7 tracks*).
+* CI's early check of the top times the lanes from models written from the
+  lane's placement at SS, TT and FF, each in a session of its own (*CI*).
+* The RTL change gave a new synthesis and layout of the top.  The lane did
+  not change: its views equal the committed ones of release 2.1.
+* The interface and specification close gaps and correct statements at
+  the ports and registers, with no change to the design.
+
+Sign-off
+--------
+
+The verdicts are listed below, make signoff first and the release runs
+after it.  In runs/runs.csv they are lane-signoff-11, injector-signoff-13,
+lane-release-8 and injector-release-7.
+
+.. code-block:: text
+
+    SIGNOFF FAIL lane (not signed off): 27 passed; failed: lock; not applicable:
+        frozen, macros, antenna, levels, faults, record
+    SIGNOFF FAIL injector (not signed off): 28 passed; failed: lock, levels; not
+        applicable: frozen, antenna, faults, record
+    SIGNOFF FAIL lane (not signed off): 28 passed; failed: lock; not applicable:
+        frozen, macros, antenna, levels, faults                    (--release)
+    SIGNOFF FAIL injector (not signed off): 29 passed; failed: lock, levels; not
+        applicable: frozen, antenna, faults                        (--release)
+
+The committed abstracts equal the built ones (rebuilt) and every other
+check passed, bench, mutants and coverage on the new testbench included.
+make signoff recorded the figures in runs/signoff.csv.
+
+The main figures of release 2.1 and release 2.2 are listed below.
+
+=============================  ===============  ===============  ================================
+Figure                         release 2.1      release 2.2      Why it moved
+=============================  ===============  ===============  ================================
+setup slack, SS, top           +104.7 ps        +102.6 ps        new synthesis and placement
+output setup, SS, top          +116.1 ps        +161.3 ps        ld_ready
+hold slack, FF, top            +8.8 ps          +9.7 ps
+setup / hold, lane             +69.2 / +7.6 ps  the same         the lane did not change
+cell area, top                 5,865.0 um2      5,430.1 um2      fewer repair buffers
+placed cells, top (function)   44,947           41,667
+wire length, top               1,083,635 um     1,167,438 um
+power, top                     158.3 mW         158.2 mW         lanes 8 x 2.06 mW in all
+clock network power, top       2.88 mW          2.79 mW          the same workload, SS
+static IR drop, top VDD / VSS  0.78% / 0.73%    0.91% / 0.81%    an SRAM leaf buffer of the
+                                                                 memory clock in both
+core_clk mean arrival, top     280.7 / 184.0    276.1 / 184.5
+registers, SS / FF (ps)
+=============================  ===============  ===============  ================================
+
+Lock
+----
+
+The lock check compares the project's copies with the locked files.  It
+fails on three files:
+
+.. code-block:: text
+
+    fail files: 3 of 20 locked files are missing or changed: tb/frame_board.svh,
+        tb/frame_book.svh, tb/injector_tb.sv
+
+The locked testbench description, which tb/README.rst equals, adds to
+reset_core the pair cut of this release and no longer accepts any recorded
+version of each half of a row that a core reset cut.  Both need these three
+files to change, and their locked copies predate that description.  The
+sign-off command refuses a pending row for the lock ("the lock can't be
+left open"), so the row was taken out again, and both levels fail.  CI,
+which has no locked files beside it, reads the lock check as not
+applicable.
+
+Pair cut by a core reset
+------------------------
+
+The new case of reset_core writes an older pair into a row, drains the
+load port, and sends a new pair into the empty port with its beats at
+edges a-1 and a.  The write slot accessed at edge a+3 is put at each of
+the seven positions of a group, so the first write lands at edge a+3 to
+a+8.  A core reset of 100 ns falls at the falling edge after each edge from
+a to the second write, 50 resets in all.  After each one the configuration
+is loaded again, a BX reset is sent and the row is played.  The frame must
+be whole old or whole new, old for the reset after edge a, new for the
+reset after the second write, and never old after new.  On the RTL of
+release 2.1 every position tore the row at the reset after its first
+write; the first failure was:
+
+.. code-block:: text
+
+    BENCH FAIL 26988.915 ns: pair cut at slot position 0, reset after edge a+6:
+        link 6 row 1 sent versions (2080, 2079) at 26963.965 ns, old 2079 and new 2080
+
+On the release RTL every case gives whole old or whole new, the change
+coming at the reset after the first write:
+
+.. code-block:: text
+
+    pair cut, slot position 0 at edge a+3, first write at edge a+7: reset after
+        edge a+offset sent 0:old 1:old 2:old 3:old 4:old 5:old 6:new 7:new 8:new
+    pair cut, slot position 4 at edge a+3, first write at edge a+3: reset after
+        edge a+offset sent 0:old 1:old 2:new 3:new 4:new
+
+reset_core takes about 10 s of simulation, against 10 s before, and every
+run of make sim and make sim-4state passed on the release RTL.  The loose
+acceptance of the old scoreboard never flagged the torn row; only the new
+case's own check did.
+
+Reserved M7 tracks
+------------------
+
+The abstract is written with every used layer blocked over the die, and
+its one M7 rectangle is then replaced by the top's M7 metal found in the
+database, with no margin: 28,180 rectangles of 3,431.3 um2, all 32 nm wide,
+beside the 146 VDD and VSS pin rectangles.  The LEF grows from 170 kB to
+1.4 MB.  The lanes and SRAMs have no M7 metal.  The own check passed in the release
+run:
+
+.. code-block:: text
+
+    PASS layout_tracks    2050 M7 tracks every 0.192 um in build/injector/final.gds,
+        M7 4947.620 um2
+    PASS abstract_tracks  2050 M7 tracks every 0.192 um in
+        build/injector/views/injector.lef: 28180 OBS and 146 PIN rectangles on M7
+    PASS abstract_cover   M7 of the layout under the abstract's OBS and PIN
+
+The abstract_cover item found, in the check's first trial, 360 end-of-wire
+patches of the router that a path walk of the wires leaves out; the
+abstract is read with the shape iterator for that reason.  Its negative
+cases (the old abstract with M7 blocked over the die, an abstract without
+M7 shapes, and the GDS with a 2 um wire on the reserved track at 196.816
+um) each fail as they must.  No chip route over the abstract was tried.
+
+CI
+--
+
+A rehearsal of make ci on a clean clone with an empty HOME, outside the
+folder that holds the locked files, passed in 1,558 s.  It shared the
+machine with this release run's sign-off and own scripts (load average
+about 20 on 15 cores), so it is no measure of CI's time on an idle
+machine.  The top's early check now reads the lane's placed models:
+
+.. code-block:: text
+
+    PASS  constrained  19 of 19 items passed, 114 s
+    PASS  exceptions   3 of 3 items passed, 114 s
+
+Without the models, on a copy of the functional SDC with one lane pin
+renamed, the same check judged 12 constrained and 2 exception items with
+684 excepted endpoints, against 19, 3 and 1,580 with them, and gave no
+timed-endpoint figure (23,735 with them).  That copy failed the SDC read
+both with and without the models.
+
+Own checks
+----------
+
+The own target scripts ran on the routed design with the sign-off
+command's netlists and parasitics.  The table gives release 2.1 (run of
+66f704d) and release 2.2.
+
+=============================================  =====================  =====================
+Check                                          Release 2.1            Release 2.2
+=============================================  =====================  =====================
+flat timing, func, setup at SS                 +66.3 ps               +44.5 ps
+flat timing, func, hold at SS / FF             +27.1 / +8.1 ps        +26.2 / +8.1 ps
+flat timing, shift, hold at SS / FF            +33.1 / +10.3 ps       +26.2 / +9.7 ps
+registers clocked, top / lanes                 4,678 / 34,056         4,678 / 34,056
+core_clk insertion, top registers, SS / FF     316.5 / 209.5 ps,      313.1 / 213.0 ps,
+                                               aim 315 ps missed      aim 315 ps met
+core_clk skew, SS / FF                         79.0 / 65.4 ps,        72.0 / 57.4 ps,
+                                               aim 65 ps missed       aim missed at SS
+core_clk insertion, lane registers, SS / FF    374.7 / 257.8 ps       367.6 / 251.8 ps
+tx_clk insertion, SS / FF                      222.2 to 223.7 /       221.6 to 223.5 /
+                                               141.1 to 142.0 ps      140.9 to 141.9 ps
+shift lag, SS / FF                             92.1 to 95.8 / 59.2    93.1 to 97.0 / 60.4
+                                               to 62.8 ps             to 63.6 ps
+offsets, SRAMs at SS / FF                      -36.9 to -33.0 /       -30.6 to -24.7 /
+                                               -18.6 to -15.9 ps      -18.3 to -12.9 ps
+offsets, loop registers at SS / FF             -24.5 to -19.4 /       -5.1 to +4.6 /
+                                               -12.9 to -6.2 ps       -10.0 to -0.1 ps
+offset table                                   equal                  equal
+SLVT share, lane / top / all                   1.9 / 9.3 / 4.2%       1.9 / 9.8 / 4.2%
+hold buffers, lane / top                       4.80 / 4.40%           4.80 / 5.35%
+spares, share and reach, top                   1.14%, 66.8 um         1.23%, 67.2 um
+synchronizer stages apart, at most             2.3 um                 2.3 um
+MTBF, one injector / chip of four              1.1e14 / 2.7e13 years  1.15e14 / 2.87e13
+                                                                      years
+scan shift, 36 chains                          38,697 flops           38,697 flops
+shift mode entered and left                    20,952 words, 271      20,952 words, 271
+                                               frames                 frames
+four-state check after reset                   16,314 checks,         16,314 checks,
+                                               0 unknown              0 unknown
+top models, both modes                         pass                   pass
+reserved M7 tracks                             not checked            pass
+power of both levels                           pass                   fails on the lane's
+                                                                      run
+=============================================  =====================  =====================
+
+The clock check fails only on the skew aim at SS, which stands in
+signoff/pending.  The new layout of the top meets the insertion aim by 1.9
+ps and misses the skew aim by 7.0 ps at SS, where release 2.1 missed the
+two by 1.5 and 14.0 ps.  The loop registers sit 9.9 to 19.6 ps later than
+their plan of -15 ps at SS, inside the 20 ps tolerance by 0.4 ps.  The flat
+functional setup at SS fell by 21.8 ps with the new layout.  Its worst
+path was not read, since the check writes path reports only on a failure.
+
+make power-levels reads the same powers as before but fails, because it
+asks that the lane's run and the top's levels check pass, and both fail
+on the lock:
+
+.. code-block:: text
+
+    power: top 158.2 mW = cells 11.2 + SRAMs 130.5 (16 x (3.16 Liberty + 5.0 added))
+        + lanes 16.48 (8 x 2.060 from the lane's run)
+    FAIL power_levels: the lane's run says FAIL, not PASS
+
+Negative cases
+--------------
+
+While the release run went on, the whole make signoff-scripts-negative
+set ran on the working build of the release commit, whose final DEFs and
+written abstracts equal the release run's, into a targets folder of its
+own.  Each of its 17 targets, make check-reserved-tracks-negative
+included, failed on its bad inputs as it must.  The set was not run on the
+release build itself.
+
+Release folder
+--------------
+
+make release-views wrote 22 files into build/release: both levels' GDS,
+LEF, netlist, Liberty at SS, TT and FF with both modes' arcs, SPEF at the
+three corners and both SDCs, with MANIFEST.tsv naming 817e1567bb86.
+runs/signoff.csv was put back to the committed file before it ran, and no
+flow stage ran again.  The make signoff of the clone wrote the same
+runs/signoff.csv as the working build.
+
+Not checked
+-----------
+
+* The lock fails, and with it the top's levels check and make
+  power-levels, so no level is signed off.
+* Only reset_core loads a row near a core reset.  The scoreboard takes
+  every load accepted within 100 ns before a core reset as possibly lost,
+  and the edge at which a cut pair turns from old to new is not checked,
+  since the interface leaves it free.
+* No chip route over the top's abstract was tried.  make
+  check-reserved-tracks needs the routed build, so CI checks the
+  reservation on the placed DEF alone.
+* The worst path of the flat functional setup at SS was not read.
+* The CI rehearsal shared the machine with the release run.
+

@@ -16,74 +16,72 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 **Release 2.0 (commit 1a5ab6e) is the last signed-off release.**
 
-**Release 2.1 (commit 66f704d) meets every target of the specification, but
-it misses the two clock-margin aims that it set itself, so by the project's
-rule it is not called signed off.** One clean `make signoff` of 66f704d, with the locked limits beside it,
-gave SIGNOFF PASS on the lane and on the top, `signoff run --release` passed
-on both, and every own target script passed except the clock check, which
-reports the two aims:
+**Release 2.2 (commit 817e156) is not signed off, because the sign-off
+command's lock check fails on both levels.** Three testbench files
+(tb/injector_tb.sv, tb/frame_board.svh, tb/frame_book.svh) differ from
+their locked copies. The locked testbench description, which tb/README.rst
+equals, asks for the changes that they carry, and their locked copies
+predate it. The command cannot leave the lock open, so no pending row
+covers it, and the top's levels check fails with the lane's run. One clean
+`make signoff` of 817e156, with the locked limits beside it, passed every
+other check of the command on both levels (lane 27, top 28), and
+`signoff run --release` passed every other check too. Every own target
+script passed except `make power-levels`, which asks that the lane's run
+and the top's levels check pass, and the clock check, which reports one
+aim:
 
-* **core_clk insertion aim (open):** 316.5 ps at the top's latest register,
-  flat at SS, against the aim of 315 ps (limit 350 ps).
-* **core_clk skew aim (open):** 79.0 ps at SS and 65.4 ps at FF, flat,
-  against the aim of 65 ps (limit 100 ps).
+* **core_clk skew aim (open):** 72.0 ps at SS, flat, against the aim of 65
+  ps (limit 100 ps); 57.4 ps at FF meets it. The insertion aim is met
+  (313.1 ps at SS against 315 ps).
 
-Both are in `signoff/pending`, which holds nothing else. Before the release
-run, the whole `make signoff-scripts-negative` set ran on the working build
-of 66f704d, and every case failed on its bad input, as it must. Release 2.1 moves the core_clk port to the
-north edge (specification, section 16). On the north layouts the two
-margins sum to 48.0 to 61.5 ps against the 70 ps that both aims need,
-because the lanes' registers end about 115 ps after their pins and the
-skew limit ties the top's earliest register to them
-([runs/core-clock-2.rst](runs/core-clock-2.rst)). A shorter lane core_clk
-tree was derived and tried at the tree stage; its best structure gains at
-most 10.3 ps behind the top's buffer, against the 26.1 ps the skew aim needs,
-so the lane stays as it is
-([runs/lane-core-tree-1.rst](runs/lane-core-tree-1.rst)).
+It is in `signoff/pending`, which holds nothing else. Release 2.2 makes a
+pair written through the load port whole across a core reset (the write
+bus keeps the chip enable of the pair's second write at the first edge in
+reset), adds that case to the testbench with a strict row check, opens
+every reserved M7 track in the top's abstract, checks the reservation on
+the routed layout and in the abstract, and times the lanes in CI's early
+check of the top from the lane's placed models at SS, TT and FF
+([runs/release-2.2.rst](runs/release-2.2.rst)). The commits after 817e156
+change only documents, records, the pending list and this README. RTL
+freeze of revision 3 is commit 7e72c5f; the pair mend is be5f50a.
 
-The release run of 44f2d05 had also missed flat hold in shift mode at FF at
-two lane-driven scan outputs (-5.9 ps). The repair on routed wires now
-reads every output's hold flat against the flat check's own reference and
-buffers the outputs that fall short, whoever drives them
-([runs/output-hold-1.rst](runs/output-hold-1.rst)). Both release runs of 2.1
-are recorded in [runs/release-2.1.rst](runs/release-2.1.rst), and the
-table below gives the run of 66f704d unless a row says otherwise. The commits
-after 66f704d change only documents, records, the pending list and this README. RTL freeze of revision 3 is commit 7e72c5f.
+Release 2.1 (66f704d) met every target but missed its two clock aims.
+Releases 2.0, 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are signed
+off. Each release and its changes are recorded in `runs/release-*.rst`.
+The table below gives the release run of 817e156.
 
-Releases 2.0, 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are signed off
-and recorded in `runs/release-*.rst`, with each release's changes.
-
-| Target | Specification | Release 2.1, run of 66f704d (release 2.0 in brackets) | Source |
+| Target | Specification | Release 2.2, run of 817e156 (release 2.1 in brackets) | Source |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +69.2 ps (the same), top +104.7 ps (+100.0) | sign-off |
-| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +7.6 ps (the same), top +8.8 ps (+5.4) | sign-off |
-| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +66.3 ps at SS (+34.1), hold +27.1 / +8.1 ps at SS / FF (+24.1 / +5.4); shift: hold +33.1 / +10.3 ps (+24.1 / +7.4); every register of both levels clocked | own check |
-| core_clk insertion, top registers | <= 350 ps; aim 315 ps at SS | 316.5 ps at SS (331.5), **aim missed**; 209.5 ps at FF (223.3) | own check, flat |
-| core_clk skew outside the scheduled groups | <= 100 ps; aim 65 ps at SS and FF | 79.0 / 65.4 ps at SS / FF (92.6 / 78.5), **aim missed** | own check, flat |
-| core_clk insertion, lane registers | <= 600 ps | 374.7 ps at SS (404.6) | own check, flat |
-| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 222.2 to 223.7 ps and 4.1 ps at SS (the same within 0.3 ps) | own check, flat |
-| Shift lag, tx_clk pin after core_clk pin, each lane | 40 to 120 ps | 92.1 to 95.8 ps at SS (90.4 to 95.6), 59.2 to 62.8 ps at FF (58.1 to 62.4) | own check |
-| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | SRAMs -36.9 to -33.0 ps at SS, loop -24.5 to -19.4 ps ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
-| core_clk entry (specification, section 16) | north edge, within 0.5 um of the array's centre, no pin within 2 um | x = 196.716 um against 196.722 um (release 2.0: west edge) | floorplan check |
+| Setup at SS with 5% OCV, every mode | slack >= 0 | lane +69.2 ps (the same), top +102.6 ps (+104.7) | sign-off |
+| Hold at FF (and SS, TT), every mode | slack >= 0 | lane +7.6 ps (the same), top +9.7 ps (+8.8) | sign-off |
+| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +44.5 ps at SS (+66.3), hold +26.2 / +8.1 ps at SS / FF (+27.1 / +8.1); shift: hold +26.2 / +9.7 ps (+33.1 / +10.3); every register of both levels clocked | own check |
+| core_clk insertion, top registers | <= 350 ps; aim 315 ps at SS | 313.1 ps at SS (316.5), aim met; 213.0 ps at FF (209.5) | own check, flat |
+| core_clk skew outside the scheduled groups | <= 100 ps; aim 65 ps at SS and FF | 72.0 / 57.4 ps at SS / FF (79.0 / 65.4), **aim missed at SS** | own check, flat |
+| core_clk insertion, lane registers | <= 600 ps | 367.6 ps at SS (374.7) | own check, flat |
+| tx_clk insertion and skew | <= 350 ps, <= 80 ps | 221.6 to 223.5 ps and 4.1 ps at SS (222.2 to 223.7 ps, 4.1 ps) | own check, flat |
+| Shift lag, tx_clk pin after core_clk pin, each lane | 40 to 120 ps | 93.1 to 97.0 ps at SS (92.1 to 95.8), 60.4 to 63.6 ps at FF (59.2 to 62.8) | own check |
+| Scheduled offsets, each member | within 20 ps of plan, within 150 ps | SRAMs -30.6 to -24.7 ps at SS (plan -30), loop -5.1 to +4.6 ps (plan -15) ([doc/offsets.rst](doc/offsets.rst)) | own check, flat |
+| core_clk entry (specification, section 16) | north edge, within 0.5 um of the array's centre, no pin within 2 um | x = 196.716 um against 196.722 um (the same) | floorplan check |
+| Reserved M7 tracks | every third M7 track free over the block | all 2,050 free in the routed GDS and open in the abstract | own check |
 | Payload per lane and crossing | 512 bits | 512 bits | bench, sign-off |
 | Header latency at word delay 0 | <= 30 ns, spread <= 2.495 ns | 17.822 ns in every run that prints it | sign-off |
 | Die area (goals) | lane <= 4,000 um2, top <= 130,000 um2 | lane 3,963.5 um2, top 129,388.0 um2 (the same) | sign-off |
-| Utilization at placement | lane 58%, top 46% | lane 59.1%, top 45.9% with the lanes at footprint (the same) | floorplan check |
+| Utilization at placement | lane 58%, top 46% | lane 59.1%, top 44.9% with the lanes at footprint (45.9%) | floorplan check |
 | Channels between lanes | <= 12 um | 10.01 um | floorplan check |
-| SLVT share | <= 35% | lane 1.9%, top 9.3% (9.5%), whole 4.2% (4.1%) | own check |
-| Hold buffers | < 10% of cell area | lane 4.80%, top 4.40% (5.39%) | own check |
-| Spare cells and reach | 0.8 to 2.0% of cell area; lane <= 45 um, top <= 150 um | lane 1.14%, 34.8 um; top 1.14%, 66.8 um (1.20%, 66.1 um) | own check |
-| Synchronizer stages (specification, section 9.3) | within 10 um, one cell, 30 ps (core_clk) or 500 ps | at most 2.3 um, one inverter, 22.0 ps (the same) | own check |
-| MTBF at SS and 100 C (specification, section 9.4) | injector >= 4,000 years, chip >= 1,000 years | 1.1e14 and 2.7e13 years (1.2e14 and 3.0e13) | own check |
-| Static IR drop | <= 3% per rail | top 0.78%, lane 0.23% (0.81%, 0.23%) | sign-off |
-| Power at SS on the workload | reported | 158.3 mW, of which the lanes 8 x 2.06 mW and the clock network 2.88 mW (158.1 and 2.79 mW) | sign-off, `make power-levels` |
+| SLVT share | <= 35% | lane 1.9%, top 9.8% (9.3%), whole 4.2% (the same) | own check |
+| Hold buffers | < 10% of cell area | lane 4.80%, top 5.35% (4.40%) | own check |
+| Spare cells and reach | 0.8 to 2.0% of cell area; lane <= 45 um, top <= 150 um | lane 1.14%, 34.8 um; top 1.23%, 67.2 um (1.14%, 66.8 um) | own check |
+| Synchronizer stages (specification, section 9.3) | within 10 um, one cell, 30 ps (core_clk) or 500 ps | at most 2.3 um, one cell, 21.8 ps (2.3 um, 22.0 ps) | own check |
+| MTBF at SS and 100 C (specification, section 9.4) | injector >= 4,000 years, chip >= 1,000 years | 1.2e14 and 2.9e13 years (1.1e14 and 2.7e13) | own check |
+| Static IR drop | <= 3% per rail | top 0.91%, lane 0.23% (0.78%, 0.23%) | sign-off |
+| Power at SS on the workload | reported | 158.2 mW, of which the lanes 8 x 2.06 mW and the clock network 2.79 mW (158.3 and 2.88 mW); `make power-levels` fails, since it asks for PASS of the lane's run and of the top's levels check, which fail on the lock | sign-off, `make power-levels` |
 | DRC, LVS, router | clean | clean at both levels | sign-off |
 | Coverage, lines / branches | 90% | top 99.1 / 98.0%, lane 97.9 / 95.8% | sign-off, CI |
 | Mutants, all / control | 85% / 70% | top 93.3 / 90%, lane 93.3 / 90% | sign-off, CI |
 | Scan shift, 36 chains; shift mode in mid-playback | every chain shifts; every word after the reload | 38,697 flops; 20,952 words and 271 frames on 8 lanes | own checks |
 | Top models, both modes | shift ports timed from the model, func arcs unchanged | 36 scan ports at SS, TT and FF; 2,056 func and 2,098 shift arcs equal | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
-| Placed cells | about 140,000 in all in the corrected plan (22,000 a lane in the statement of work) | lane 12,306, top 44,947 (42,126), all 143,395, spares apart | own check |
+| Placed cells | about 140,000 in all in the corrected plan (22,000 a lane in the statement of work) | lane 12,306, top 41,667 (44,947), all 140,115, spares apart | own check |
 
 ## Building and signing off
 
@@ -105,22 +103,30 @@ command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 
 A release is built from a clean checkout of its commit, with the locked
 limits beside it, by `make signoff`, then `signoff run --release` on each
-level and `make release-views`. Release 2.1 builds from 66f704d, release 2.0
-from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
+level and `make release-views`. Release 2.2 builds from 817e156, 2.1 from
+66f704d, 2.0 from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
 of that commit's flow), 1.1 from f421dc1 and 1.0 from bb1d83a. `.ci/run`
 installs what CI uses and calls `make ci`, which took 16.2 minutes in a
 rehearsal on a clean clone that shared the machine with a release run
-([runs/ci-1.rst](runs/ci-1.rst)). `build/` may be a link to a cache folder,
+([runs/ci-1.rst](runs/ci-1.rst)); a rehearsal of 817e156, which adds the
+lane's placed models at three corners, took 26.0 minutes beside a heavier
+release run ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
 and make rebuilds every result in it from committed files.
 
 ## Weaknesses
 
-* The clock margins: release 2.1 leaves 33.5 ps under the insertion limit
-  and 21.0 ps under the skew limit at SS and misses its own aims of 35 ps
+* The lock check fails on three testbench files whose locked copies
+  predate the locked testbench description (above), so no level of release
+  2.2 reaches SIGNOFF PASS.
+* The clock margins: release 2.2 leaves 36.9 ps under the insertion limit
+  and 28.0 ps under the skew limit at SS, and misses the 35 ps margin of the skew aim
   (above). The lane lead trades about 1.7 ps of insertion for 2.5 ps of
   skew, in steps of one delay buffer.
-* The top's hold slack at FF is +8.8 ps, and the lane's setup slack at SS
-  +69.2 ps.
+* The top's hold slack at FF is +9.7 ps, and the lane's setup slack at SS
+  +69.2 ps. The flat functional setup at SS fell from +66.3 to +44.5 ps
+  with the top's new layout; its worst path was not read.
+* The loop registers' offsets at SS lie up to 19.6 ps from their plan of
+  -15 ps, 0.4 ps inside the 20 ps tolerance (9.5 ps in release 2.1).
 * The testbench cannot tell the lane's clear-acknowledge and read-pointer
   synchronizers at two stages from three at its ports; the crossing check's
   stage count and `make sync-stages` cover them
@@ -145,8 +151,14 @@ and make rebuilds every result in it from committed files.
   mode.
 * The sign-off IR report gives only the worst place per rail, so the drop at
   the core_clk entry's mux is not given apart.
-* The top's cell area is 5.7% above release 2.0's (5,865.0 against 5,550.6
-  um2), mostly timing-repair buffers of the north placement.
+* Only reset_core loads a row near a core reset, so only it exercises the
+  strict row check. The scoreboard takes every load accepted within 100 ns
+  before a core reset as possibly lost, and the edge at which a cut pair
+  turns from old to new, which the interface leaves free, is not checked.
+* The top's abstract was not tried in a chip route. Its M7 obstructions
+  lie at the least spacing from the reserved tracks. The reservation on
+  the routed layout and in the abstract needs a routed build, so CI checks
+  it on the placed DEF alone.
 * The lane's transmit tree is 18.6 ps slower than in release 1.0, because it
   has one more buffer level behind the root
   ([runs/lane-tx-tree-1.rst](runs/lane-tx-tree-1.rst)); it stays inside the
