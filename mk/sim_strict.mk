@@ -5,16 +5,18 @@
 # and the strict row check live in a patch over copies of them
 # (tb/strict/bench.patch).  sim-strict builds the patched bench as the sim
 # target builds the bench, and runs every run of SIM_RUNS on it.
-# sim-strict-negative builds it on a copy of the RTL whose write bus clears
-# its chip enables at the first edge in reset (tests/cases/pair_cut), and
-# passes only if reset_core fails there on a pair cut.
+# sim-strict-negative builds it on two copies of the RTL with a bad write bus
+# (tests/cases/pair_cut): one that clears its chip enables at the first edge
+# in reset, whatever the write, and one that never clears them.  It passes
+# only if reset_core fails on each: on a pair cut for the first, and on the
+# row check for the second.
 
 STRICT_DIR     := $(BUILD)/sim_strict
 STRICT_PATCH   := tb/strict/bench.patch
-STRICT_BAD     := tests/cases/pair_cut/unmended.patch
 STRICT_FILES   := $(patsubst tb/%,$(STRICT_DIR)/tb/%,$(SIM_TB))
 
 .PHONY: sim-strict sim-strict-negative
+.PRECIOUS: $(STRICT_DIR)/bad/%/rtl/.patched $(STRICT_DIR)/bad/%/obj/bench
 
 # Copies of the bench with the patch applied, with no fuzz
 $(STRICT_DIR)/tb/.patched: $(SIM_TB) $(SIM_HEADERS) $(STRICT_PATCH)
@@ -24,12 +26,12 @@ $(STRICT_DIR)/tb/.patched: $(SIM_TB) $(SIM_HEADERS) $(STRICT_PATCH)
 	patch -d $(STRICT_DIR) -p1 --fuzz=0 --no-backup-if-mismatch -s < $(STRICT_PATCH)
 	touch $@
 
-# Copies of the RTL with the bad write bus
-$(STRICT_DIR)/bad/rtl/.patched: $(SIM_RTL) $(STRICT_BAD)
-	rm -rf $(STRICT_DIR)/bad/rtl
-	@mkdir -p $(STRICT_DIR)/bad
-	cp -r rtl $(STRICT_DIR)/bad/rtl
-	patch -d $(STRICT_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch -s < $(STRICT_BAD)
+# Copies of the RTL with each bad write bus
+$(STRICT_DIR)/bad/%/rtl/.patched: $(SIM_RTL) tests/cases/pair_cut/%.patch
+	rm -rf $(STRICT_DIR)/bad/$*/rtl
+	@mkdir -p $(STRICT_DIR)/bad/$*
+	cp -r rtl $(STRICT_DIR)/bad/$*/rtl
+	patch -d $(STRICT_DIR)/bad/$* -p1 --fuzz=0 --no-backup-if-mismatch -s < tests/cases/pair_cut/$*.patch
 	touch $@
 
 # strict_build DIR RTL...: the two-state bench of the patched files in DIR
@@ -43,8 +45,8 @@ endef
 $(STRICT_DIR)/obj/bench: $(STRICT_DIR)/tb/.patched $(SIM_RTL)
 	$(call STRICT_BUILD,$(STRICT_DIR)/obj,$(SIM_RTL))
 
-$(STRICT_DIR)/bad/obj/bench: $(STRICT_DIR)/tb/.patched $(STRICT_DIR)/bad/rtl/.patched
-	$(call STRICT_BUILD,$(STRICT_DIR)/bad/obj,$(patsubst rtl/%,$(STRICT_DIR)/bad/rtl/%,$(SIM_RTL)))
+$(STRICT_DIR)/bad/%/obj/bench: $(STRICT_DIR)/tb/.patched $(STRICT_DIR)/bad/%/rtl/.patched
+	$(call STRICT_BUILD,$(STRICT_DIR)/bad/$*/obj,$(patsubst rtl/%,$(STRICT_DIR)/bad/$*/rtl/%,$(SIM_RTL)))
 
 sim-strict: $(STRICT_DIR)/obj/bench
 	@$(SIM_VERDICT); \
@@ -59,14 +61,22 @@ sim-strict: $(STRICT_DIR)/obj/bench
 	grep -h '^pair cut, slot position' $(STRICT_DIR)/run.reset_core.log || { echo "sim-strict: reset_core ran no pair cut"; status=1; }; \
 	exit $$status
 
-sim-strict-negative: $(STRICT_DIR)/bad/obj/bench
-	@code=0; \
-	$(STRICT_DIR)/bad/obj/bench +test=reset_core +period_ns=$(SIM_PERIOD) > $(STRICT_DIR)/bad/run.reset_core.log 2>&1 || code=$$?; \
-	if grep -q 'BENCH FAIL.*pair cut' $(STRICT_DIR)/bad/run.reset_core.log && \
-	   [ "$$(grep -E '^BENCH (PASS|FAIL)' $(STRICT_DIR)/bad/run.reset_core.log | tail -1)" != "BENCH PASS" ]; then \
-	  echo "sim-strict-negative: reset_core failed on the bad write bus, as it must"; \
-	  grep -m1 'BENCH FAIL.*pair cut' $(STRICT_DIR)/bad/run.reset_core.log; \
-	else \
-	  echo "sim-strict-negative: reset_core did not fail on a pair cut (exit code $$code)"; \
-	  tail -5 $(STRICT_DIR)/bad/run.reset_core.log; exit 1; \
-	fi
+# Each bad case and the failure that reset_core must give on it
+STRICT_BAD_CASES := unmended:pair.cut reset_ignored:not.the.state.sent
+
+sim-strict-negative: $(foreach case,$(STRICT_BAD_CASES),$(STRICT_DIR)/bad/$(firstword $(subst :, ,$(case)))/obj/bench)
+	@status=0; \
+	for case in $(STRICT_BAD_CASES); do \
+	  name=$${case%%:*}; pattern=$${case#*:}; log=$(STRICT_DIR)/bad/$$name/run.reset_core.log; \
+	  code=0; \
+	  $(STRICT_DIR)/bad/$$name/obj/bench +test=reset_core +period_ns=$(SIM_PERIOD) > $$log 2>&1 || code=$$?; \
+	  if grep -q "BENCH FAIL.*$$pattern" $$log && \
+	     [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "sim-strict-negative: reset_core failed on the bad write bus $$name, as it must"; \
+	    grep -m1 "BENCH FAIL.*$$pattern" $$log; \
+	  else \
+	    echo "sim-strict-negative: reset_core did not fail on the bad write bus $$name (exit code $$code)"; \
+	    tail -5 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
