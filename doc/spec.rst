@@ -1266,6 +1266,14 @@ Run                     Stimulus and checks                                     
                         Checks that each copy holds a written value or its reset value.
 ======================  ===========================================================================  ==========
 
+The strict bench (``make sim-strict``) applies a patch to copies of three
+bench files and runs every run above on them.  Its reset_core also applies a
+core_rst_n of 100 ns after each core_clk edge from a pair's second beat to its
+second write, at each of the seven positions of the first write slot in its
+group.  The cut row must then be sent whole old or whole new (section 5.5).  Its
+row check also takes an event accepted near a core reset as applied whole or
+lost whole, so that both halves of a frame come from one state of the row.
+
 The runs that keep tx_clk nominal and every lane at word delay 0 print the
 header latency figure, and the workload run prints the payload figure, as
 given in *sunlight-inj Interface*, section 8.3.  R8 is covered by the run
