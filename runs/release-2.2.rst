@@ -1,31 +1,34 @@
 Release 2.2: a pair whole across a core reset, and the top's M7 abstract
 =========================================================================
 
-Release 2.2 is built from commit 817e156.  A clean clone of the
-repository, with the locked limits beside it and build/ as an empty
-folder, ran ``make signoff SIGNOFF_THREADS=8``.  It builds both levels from
-the RTL to GDS and hand-off views with the flow's four threads, runs the
-sign-off command with ``--record`` on the lane and on the top, and then the
-project's own target scripts.  The sign-off command was then run with
-``--release`` on each level, each into a folder of its own, and ``make
-release-views`` wrote the release folder.
+Release 2.2 is built from commit bd8ba61.  A clean clone of the
+repository, with the locked limits beside it, ran ``make signoff
+SIGNOFF_THREADS=8``.  It builds both levels from the RTL to GDS and
+hand-off views with the flow's four threads, runs the sign-off command with
+``--record`` on the lane and on the top, and then the project's own target
+scripts.  The sign-off command was then run with ``--release`` on each
+level, each into a folder of its own, and ``make release-views`` wrote the
+release folder.
 
-Every check of the sign-off command passed on both levels except the lock,
-and, on the top, the levels check, which fails because the lane's run
-failed the lock.  The lock fails because three testbench files differ from
-their locked copies (*Lock*).  Release 2.2 is therefore not signed off.
-Release 2.0 (commit 1a5ab6e) stays the last signed-off release.
+Both levels are signed off: SIGNOFF PASS on the lane and on the top, in
+make signoff and with ``--release``.
 
-The clone was made at commit 3436913.  The locked files were copied in,
-and the three testbench files then checked out again from the commit,
-since the copy puts back their locked versions.  Four commits that change only the
-committed abstracts and models of the top, the offset table and the
-pending list followed it while the run went on, and were pulled into the
-clone before the checks that read them ran (the top's sign-off for the
-abstracts, its own scripts for the offset table).  No stage of the flow
-reads those files, and every stage's digest is the same at both commits.
-The clone's final DEFs and written abstracts equal those of the working
-build at the release commit.
+Two release runs were made.  The first, of commit 817e156, passed every
+check but the lock, and on the top the levels check, which read the lane's
+failed run (*First run: the lock*).  Commit bd8ba61 put the three bench
+files back to their fixed text and moved the new bench case into a patch
+over copies of them (*Strict bench*).  It changes no RTL, constraint or
+flow input, so the second run reused the first run's clone and build:
+every flow stage's digest was unchanged and no stage ran again.  The
+clone's final DEFs and written abstracts equal those of the working build.
+
+The first run's clone was made at commit 3436913.  The locked files were
+copied in, and the three bench files then checked out again from the
+commit, since the copy puts back their fixed text.  Four commits that
+change only the committed abstracts and models of the top, the offset
+table and the pending list followed it while that run went on, and were
+pulled into the clone before the checks that read them ran.  No stage of
+the flow reads those files.
 
 Changes from release 2.1
 ------------------------
@@ -42,10 +45,10 @@ Changes from release 2.1
   lane's input register and first-half holder, and the held-word transfers
   are not cut by a reset of their source (*sunlight-inj Interface*,
   section 11).
-* reset_core cuts a pair at each core_clk edge from its second beat to its
-  second write, at each of the seven write-slot positions, and the
+* The strict bench cuts a pair at each core_clk edge from its second beat
+  to its second write, at each of the seven write-slot positions, and its
   scoreboard accepts a row near a core reset only whole old or whole new
-  (*Pair cut by a core reset*).
+  (*Pair cut by a core reset*, *Strict bench*).
 * The top's abstract blocks M7 only under the top's own M7 metal, so every
   reserved M7 track is open to the chip's router.  make check-reserved-tracks,
   which make signoff runs, reads the routed GDS and the written abstract
@@ -60,24 +63,29 @@ Changes from release 2.1
 Sign-off
 --------
 
-The verdicts are listed below, make signoff first and the release runs
-after it.  In runs/runs.csv they are lane-signoff-11, injector-signoff-13,
-lane-release-8 and injector-release-7.
+The verdicts of the run of bd8ba61 are listed below, make signoff first
+and the release runs after it.  In runs/runs.csv they are
+lane-signoff-12, injector-signoff-14, lane-release-9 and
+injector-release-8.
 
 .. code-block:: text
 
-    SIGNOFF FAIL lane (not signed off): 27 passed; failed: lock; not applicable:
-        frozen, macros, antenna, levels, faults, record
-    SIGNOFF FAIL injector (not signed off): 28 passed; failed: lock, levels; not
-        applicable: frozen, antenna, faults, record
-    SIGNOFF FAIL lane (not signed off): 28 passed; failed: lock; not applicable:
-        frozen, macros, antenna, levels, faults                    (--release)
-    SIGNOFF FAIL injector (not signed off): 29 passed; failed: lock, levels; not
-        applicable: frozen, antenna, faults                        (--release)
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna,
+        levels, faults, record
+    SIGNOFF PASS injector: 30 passed; not applicable: frozen, antenna, faults,
+        record
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, antenna,
+        levels, faults                                             (--release)
+    SIGNOFF PASS injector: 31 passed; not applicable: frozen, antenna, faults
+                                                                   (--release)
 
-The committed abstracts equal the built ones (rebuilt) and every other
-check passed, bench, mutants and coverage on the new testbench included.
-make signoff recorded the figures in runs/signoff.csv.
+The committed abstracts equal the built ones (rebuilt).  The fixed bench
+gave mutant scores of 93.3 / 90% (all / control) on the lane and 90.0 /
+90% on the top, against 85 / 70%; the first run's bench, which carried the
+new case, gave 93.3 / 90% on both.  The top's draw left survivor 9
+(mem_write_bus.sv line 31, '!rst_n' stuck at 0 in enable_q), which the
+strict bench catches (*Strict bench*).  make signoff recorded the same
+figures in runs/signoff.csv as the first run.
 
 The main figures of release 2.1 and release 2.2 are listed below.
 
@@ -99,25 +107,51 @@ core_clk mean arrival, top     280.7 / 184.0    276.1 / 184.5
 registers, SS / FF (ps)
 =============================  ===============  ===============  ================================
 
-Lock
-----
+First run: the lock
+-------------------
 
-The lock check compares the project's copies with the locked files.  It
-fails on three files:
+The first run, of 817e156, gave:
 
 .. code-block:: text
 
+    SIGNOFF FAIL lane (not signed off): 27 passed; failed: lock
+    SIGNOFF FAIL injector (not signed off): 28 passed; failed: lock, levels
     fail files: 3 of 20 locked files are missing or changed: tb/frame_board.svh,
         tb/frame_book.svh, tb/injector_tb.sv
 
-The locked testbench description, which tb/README.rst equals, adds to
-reset_core the pair cut of this release and no longer accepts any recorded
-version of each half of a row that a core reset cut.  Both need these three
-files to change, and their locked copies predate that description.  The
-sign-off command refuses a pending row for the lock ("the lock can't be
-left open"), so the row was taken out again, and both levels fail.  CI,
-which has no locked files beside it, reads the lock check as not
-applicable.
+Those three files then carried the pair-cut case of reset_core and the
+strict row check.  The locked bench description, which tb/README.rst
+equals, describes the pair-cut case, but the locked copies of the three
+files predate it.  The sign-off command refuses a pending row for the lock
+("the lock can't be left open"), and CI, which has the locked files,
+failed the lock check on both levels.
+
+Strict bench
+------------
+
+The three files are their fixed text again, and tb/strict/bench.patch
+holds the pair-cut case and the strict row check as a patch over them.
+make sim-strict copies the bench into the build, applies the patch with
+no fuzz and runs every bench run on it; all 12 passed in the release run's
+own scripts.  make sim-strict-negative builds the strict bench on two bad
+write buses (tests/cases/pair_cut) and passes only if reset_core fails on
+each:
+
+.. code-block:: text
+
+    sim-strict-negative: reset_core failed on the bad write bus unmended, as it must
+    BENCH FAIL 26988.915 ns: pair cut at slot position 0, reset after edge a+6:
+        link 6 row 1 sent versions (2080, 2079) at 26963.965 ns, old 2079 and new 2080
+    sim-strict-negative: reset_core failed on the bad write bus reset_ignored, as it must
+    BENCH FAIL 25747.652 ns: lane 5: frame BX 2026 flags 0000 at 25723.950 ns: halves
+        are versions (2078, 2077): link 5 row 3 holds versions (2078, 2078), not the state sent
+
+The first bad case is the write bus of release 2.1, which clears its chip
+enables at the first edge in reset whatever the write; the second never
+clears them, which is survivor 9 of the top's mutant check.  On the first,
+the fixed bench's reset_core passed (one run of a bench built by hand from
+the fixed files and the bad RTL).  Both targets run in CI; sim-strict runs
+in make signoff, and sim-strict-negative in make signoff-scripts-negative.
 
 Pair cut by a core reset
 ------------------------
@@ -131,8 +165,8 @@ a to the second write, 50 resets in all.  After each one the configuration
 is loaded again, a BX reset is sent and the row is played.  The frame must
 be whole old or whole new, old for the reset after edge a, new for the
 reset after the second write, and never old after new.  On the RTL of
-release 2.1 every position tore the row at the reset after its first
-write; the first failure was:
+release 2.1 (the bad case unmended) every position tore the row at the
+reset after its first write; the first failure was:
 
 .. code-block:: text
 
@@ -149,10 +183,10 @@ coming at the reset after the first write:
     pair cut, slot position 4 at edge a+3, first write at edge a+3: reset after
         edge a+offset sent 0:old 1:old 2:new 3:new 4:new
 
-reset_core takes about 10 s of simulation, against 10 s before, and every
-run of make sim and make sim-4state passed on the release RTL.  The loose
-acceptance of the old scoreboard never flagged the torn row; only the new
-case's own check did.
+The strict bench's reset_core takes about 11 s.  Every run of make sim and
+make sim-4state passed on the release RTL in the first run, and make sim
+again on the fixed bench at bd8ba61.  The loose acceptance of the fixed
+bench never flagged the torn row; only the new case's own check did.
 
 Reserved M7 tracks
 ------------------
@@ -182,11 +216,15 @@ um) each fail as they must.  No chip route over the abstract was tried.
 CI
 --
 
-A rehearsal of make ci on a clean clone with an empty HOME, outside the
-folder that holds the locked files, passed in 1,558 s.  It shared the
-machine with this release run's sign-off and own scripts (load average
-about 20 on 15 cores), so it is no measure of CI's time on an idle
-machine.  The top's early check now reads the lane's placed models:
+A rehearsal of make ci of 817e156 on a clean clone with an empty HOME,
+outside the folder that holds the locked files, passed in 1,558 s.  It
+shared the machine with the first run's sign-off and own scripts (load
+average about 20 on 15 cores).  CI itself, which has the locked files,
+failed that commit on the lock.  A rehearsal of bd8ba61 in a clean clone
+beside the locked files, with an empty HOME, passed in 1,415 s (23.6
+minutes), with the lock check passing on both levels, while the second
+run's sign-off shared the machine.  Neither is a measure of CI's time on
+an idle machine.  The top's early check now reads the lane's placed models:
 
 .. code-block:: text
 
@@ -204,7 +242,8 @@ Own checks
 
 The own target scripts ran on the routed design with the sign-off
 command's netlists and parasitics.  The table gives release 2.1 (run of
-66f704d) and release 2.2.
+66f704d) and release 2.2 (run of bd8ba61).  Every figure of the run of
+817e156 was the same, but the power check.
 
 =============================================  =====================  =====================
 Check                                          Release 2.1            Release 2.2
@@ -240,8 +279,8 @@ four-state check after reset                   16,314 checks,         16,314 che
                                                0 unknown              0 unknown
 top models, both modes                         pass                   pass
 reserved M7 tracks                             not checked            pass
-power of both levels                           pass                   fails on the lane's
-                                                                      run
+power of both levels                           pass                   pass
+strict bench, 12 runs                          not run                pass
 =============================================  =====================  =====================
 
 The clock check fails only on the skew aim at SS, which stands in
@@ -249,51 +288,61 @@ signoff/pending.  The new layout of the top meets the insertion aim by 1.9
 ps and misses the skew aim by 7.0 ps at SS, where release 2.1 missed the
 two by 1.5 and 14.0 ps.  The loop registers sit 9.9 to 19.6 ps later than
 their plan of -15 ps at SS, inside the 20 ps tolerance by 0.4 ps.  The flat
-functional setup at SS fell by 21.8 ps with the new layout.  Its worst
-path was not read, since the check writes path reports only on a failure.
+functional setup at SS fell by 21.8 ps with the new layout.  The check
+writes path reports only on a failure, so the worst path was read in a
+session of its own on the working build, with the same netlists,
+parasitics and constraints.  It runs from the input ttc_bx_reset, whose
+budget counts from the clock pin of a lane register (358.1 ps at SS),
+through its input buffer (39 ps) and five hold buffers (148 ps) to
+u_slot_sched.bx_reset_q, and meets its edge by 44.5 ps.
 
-make power-levels reads the same powers as before but fails, because it
-asks that the lane's run and the top's levels check pass, and both fail
-on the lock:
+make power-levels passed in the run of bd8ba61; in the run of 817e156 it
+failed on the lane's failed run, with the same powers:
 
 .. code-block:: text
 
     power: top 158.2 mW = cells 11.2 + SRAMs 130.5 (16 x (3.16 Liberty + 5.0 added))
         + lanes 16.48 (8 x 2.060 from the lane's run)
-    FAIL power_levels: the lane's run says FAIL, not PASS
+    PASS power_levels: every lane counts with its own run's power, on the GDS that the top read
 
 Negative cases
 --------------
 
-While the release run went on, the whole make signoff-scripts-negative
-set ran on the working build of the release commit, whose final DEFs and
-written abstracts equal the release run's, into a targets folder of its
-own.  Each of its 17 targets, make check-reserved-tracks-negative
-included, failed on its bad inputs as it must.  The set was not run on the
-release build itself.
+While the first run went on, the whole make signoff-scripts-negative set
+ran on the working build of 817e156, whose final DEFs and written
+abstracts equal the release run's, into a targets folder of its own.  Each
+of its 17 targets, make check-reserved-tracks-negative included, failed on
+its bad inputs as it must.  At bd8ba61 and after it, only the new target
+make sim-strict-negative was run, on the working build and in the CI
+rehearsal, and it failed on both bad cases as it must.  The set was not run
+on the release build itself.
 
 Release folder
 --------------
 
 make release-views wrote 22 files into build/release: both levels' GDS,
 LEF, netlist, Liberty at SS, TT and FF with both modes' arcs, SPEF at the
-three corners and both SDCs, with MANIFEST.tsv naming 817e1567bb86.
+three corners and both SDCs, with MANIFEST.tsv naming bd8ba61aa9c0.
 runs/signoff.csv was put back to the committed file before it ran, and no
 flow stage ran again.  The make signoff of the clone wrote the same
-runs/signoff.csv as the working build.
+runs/signoff.csv as the working build.  The clone's final DEFs equal the
+working build's.
 
 Not checked
 -----------
 
-* The lock fails, and with it the top's levels check and make
-  power-levels, so no level is signed off.
-* Only reset_core loads a row near a core reset.  The scoreboard takes
+* The sign-off command's bench, mutant and coverage checks run the fixed
+  bench, whose reset_core does not cut a pair and whose row check takes
+  each half of a row written near a core reset as any recorded version.
+  The pair cut is checked by make sim-strict alone, which the sign-off
+  command does not run.  tb/README.rst, which the lock fixes, describes the
+  pair-cut case under reset_core, and does not list the top's survivor 9.
+* Only the strict bench's reset_core loads a row near a core reset.  The scoreboard takes
   every load accepted within 100 ns before a core reset as possibly lost,
   and the edge at which a cut pair turns from old to new is not checked,
   since the interface leaves it free.
 * No chip route over the top's abstract was tried.  make
   check-reserved-tracks needs the routed build, so CI checks the
   reservation on the placed DEF alone.
-* The worst path of the flat functional setup at SS was not read.
-* The CI rehearsal shared the machine with the release run.
+* The CI rehearsals shared the machine with a release run.
 

@@ -108,3 +108,7 @@ lane-signoff-11,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,817e156
 injector-signoff-13,injector,signoff,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,817e156
 lane-release-8,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,817e156
 injector-release-7,injector,release,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,817e156
+lane-signoff-12,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,bd8ba61
+injector-signoff-14,injector,signoff,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,bd8ba61
+lane-release-9,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,bd8ba61
+injector-release-8,injector,release,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,bd8ba61

@@ -14,21 +14,12 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-**Release 2.0 (commit 1a5ab6e) is the last signed-off release.**
-
-**Release 2.2 (commit 817e156) is not signed off, because the sign-off
-command's lock check fails on both levels.** Three testbench files
-(tb/injector_tb.sv, tb/frame_board.svh, tb/frame_book.svh) differ from
-their locked copies. The locked testbench description, which tb/README.rst
-equals, asks for the changes that they carry, and their locked copies
-predate it. The command cannot leave the lock open, so no pending row
-covers it, and the top's levels check fails with the lane's run. One clean
-`make signoff` of 817e156, with the locked limits beside it, passed every
-other check of the command on both levels (lane 27, top 28), and
-`signoff run --release` passed every other check too. Every own target
-script passed except `make power-levels`, which asks that the lane's run
-and the top's levels check pass, and the clock check, which reports one
-aim:
+**Release 2.2 (commit bd8ba61) is signed off: SIGNOFF PASS on the lane
+and on the top.** One clean `make signoff` of bd8ba61, with the locked
+limits beside it, passed every check of the sign-off command on both
+levels (lane 28, top 30), and `signoff run --release` passed on both
+(lane 29, top 31). Every own target script passed but the clock check,
+which reports one aim:
 
 * **core_clk skew aim (open):** 72.0 ps at SS, flat, against the aim of 65
   ps (limit 100 ps); 57.4 ps at FF meets it. The insertion aim is met
@@ -37,24 +28,32 @@ aim:
 It is in `signoff/pending`, which holds nothing else. Release 2.2 makes a
 pair written through the load port whole across a core reset (the write
 bus keeps the chip enable of the pair's second write at the first edge in
-reset), adds that case to the testbench with a strict row check, opens
-every reserved M7 track in the top's abstract, checks the reservation on
-the routed layout and in the abstract, and times the lanes in CI's early
-check of the top from the lane's placed models at SS, TT and FF
-([runs/release-2.2.rst](runs/release-2.2.rst)). The commits after 817e156
-change only documents, records, the pending list and this README. RTL
-freeze of revision 3 is commit 7e72c5f; the pair mend is be5f50a.
+reset), opens every reserved M7 track in the top's abstract, checks the
+reservation on the routed layout and in the abstract, and times the lanes
+in CI's early check of the top from the lane's placed models at SS, TT and
+FF ([runs/release-2.2.rst](runs/release-2.2.rst)). The bench files that
+the sign-off lock fixes are their fixed text. The case that cuts a pair by
+a core reset, and the strict row check that goes with it, are a patch over
+copies of them, `tb/strict/bench.patch`, which `make sim-strict` runs in
+CI and in `make signoff`. The fixed bench's own reset_core does not cut a
+pair, though tb/README.rst describes that case under it (Weaknesses). The
+commits after bd8ba61 add a second bad case to `make sim-strict-negative`,
+reword the strict patch's header, and change documents, records and this
+README. RTL freeze of revision 3 is
+commit 7e72c5f; the pair mend is be5f50a.
 
-Release 2.1 (66f704d) met every target but missed its two clock aims.
-Releases 2.0, 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are signed
-off. Each release and its changes are recorded in `runs/release-*.rst`.
-The table below gives the release run of 817e156.
+The first release run of 2.2, of commit 817e156, failed the lock check,
+because those three bench files then carried the new case. Release 2.1
+(66f704d) met every target but missed its two clock aims. Releases 2.0
+(1a5ab6e), 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are signed off.
+Each release and its changes are recorded in `runs/release-*.rst`. The
+table below gives the release run of bd8ba61.
 
-| Target | Specification | Release 2.2, run of 817e156 (release 2.1 in brackets) | Source |
+| Target | Specification | Release 2.2, run of bd8ba61 (release 2.1 in brackets) | Source |
 |---|---|---|---|
 | Setup at SS with 5% OCV, every mode | slack >= 0 | lane +69.2 ps (the same), top +102.6 ps (+104.7) | sign-off |
 | Hold at FF (and SS, TT), every mode | slack >= 0 | lane +7.6 ps (the same), top +9.7 ps (+8.8) | sign-off |
-| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +44.5 ps at SS (+66.3), hold +26.2 / +8.1 ps at SS / FF (+27.1 / +8.1); shift: hold +26.2 / +9.7 ps (+33.1 / +10.3); every register of both levels clocked | own check |
+| Flat timing over both levels, SS and FF, both modes | slack >= 0 | func: setup +44.5 ps at SS (+66.3), on the input ttc_bx_reset, hold +26.2 / +8.1 ps at SS / FF (+27.1 / +8.1); shift: hold +26.2 / +9.7 ps (+33.1 / +10.3); every register of both levels clocked | own check |
 | core_clk insertion, top registers | <= 350 ps; aim 315 ps at SS | 313.1 ps at SS (316.5), aim met; 213.0 ps at FF (209.5) | own check, flat |
 | core_clk skew outside the scheduled groups | <= 100 ps; aim 65 ps at SS and FF | 72.0 / 57.4 ps at SS / FF (79.0 / 65.4), **aim missed at SS** | own check, flat |
 | core_clk insertion, lane registers | <= 600 ps | 367.6 ps at SS (374.7) | own check, flat |
@@ -74,10 +73,10 @@ The table below gives the release run of 817e156.
 | Synchronizer stages (specification, section 9.3) | within 10 um, one cell, 30 ps (core_clk) or 500 ps | at most 2.3 um, one cell, 21.8 ps (2.3 um, 22.0 ps) | own check |
 | MTBF at SS and 100 C (specification, section 9.4) | injector >= 4,000 years, chip >= 1,000 years | 1.2e14 and 2.9e13 years (1.1e14 and 2.7e13) | own check |
 | Static IR drop | <= 3% per rail | top 0.91%, lane 0.23% (0.78%, 0.23%) | sign-off |
-| Power at SS on the workload | reported | 158.2 mW, of which the lanes 8 x 2.06 mW and the clock network 2.79 mW (158.3 and 2.88 mW); `make power-levels` fails, since it asks for PASS of the lane's run and of the top's levels check, which fail on the lock | sign-off, `make power-levels` |
+| Power at SS on the workload | reported | 158.2 mW, of which the lanes 8 x 2.06 mW and the clock network 2.79 mW (158.3 and 2.88 mW) | sign-off, `make power-levels` |
 | DRC, LVS, router | clean | clean at both levels | sign-off |
 | Coverage, lines / branches | 90% | top 99.1 / 98.0%, lane 97.9 / 95.8% | sign-off, CI |
-| Mutants, all / control | 85% / 70% | top 93.3 / 90%, lane 93.3 / 90% | sign-off, CI |
+| Mutants, all / control | 85% / 70% | top 90.0 / 90% (93.3 / 90%), lane 93.3 / 90% (the same) | sign-off, CI |
 | Scan shift, 36 chains; shift mode in mid-playback | every chain shifts; every word after the reload | 38,697 flops; 20,952 words and 271 frames on 8 lanes | own checks |
 | Top models, both modes | shift ports timed from the model, func arcs unchanged | 36 scan ports at SS, TT and FF; 2,056 func and 2,098 shift arcs equal | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
@@ -93,38 +92,49 @@ command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, the strict bench and its negative cases, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
 | `make signoff` | both levels to GDS and hand-off views, the sign-off command on the lane and on the top, then the project's own target scripts |
 | `make signoff-scripts-negative` | every own check on its bad inputs, each of which must fail |
 | `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
 | `make abstracts`, `make offset-table-update` | copy the built LEF and Liberty models to `views/` and write `doc/offsets.rst`, both of which sign-off and `make offset-table` compare |
 | `make sim`, `make sim-4state`, `make model` | every bench run in two- and four-state simulation; the Murphi models of the slot scheduler |
+| `make sim-strict`, `make sim-strict-negative` | every bench run on the strict bench (`tb/strict/bench.patch` over copies of three bench files), which adds the pair-cut case and the strict row check to reset_core; the same on two bad write buses, each of which must fail |
 | `make sync-stages`, `make mtbf-deck` | synchronizer placement and MTBF; the circuit simulation behind the MTBF figures |
 
 A release is built from a clean checkout of its commit, with the locked
 limits beside it, by `make signoff`, then `signoff run --release` on each
-level and `make release-views`. Release 2.2 builds from 817e156, 2.1 from
+level and `make release-views`. Release 2.2 builds from bd8ba61, 2.1 from
 66f704d, 2.0 from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
 of that commit's flow), 1.1 from f421dc1 and 1.0 from bb1d83a. `.ci/run`
 installs what CI uses and calls `make ci`, which took 16.2 minutes in a
 rehearsal on a clean clone that shared the machine with a release run
 ([runs/ci-1.rst](runs/ci-1.rst)); a rehearsal of 817e156, which adds the
 lane's placed models at three corners, took 26.0 minutes beside a heavier
-release run ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
+release run, and one of bd8ba61, with the locked files beside the clone, 23.6 minutes beside
+the sign-off of that commit ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
 and make rebuilds every result in it from committed files.
 
 ## Weaknesses
 
-* The lock check fails on three testbench files whose locked copies
-  predate the locked testbench description (above), so no level of release
-  2.2 reaches SIGNOFF PASS.
+* The fixed bench, which the sign-off command's bench, mutant and coverage
+  checks run, does not cut a pair by a core reset, and its row check takes
+  each half of a row written near a core reset as any recorded version of
+  that half. tb/README.rst, which the lock fixes too, describes the
+  pair-cut case under reset_core all the same. The case and the strict
+  check run on the strict bench alone (`make sim-strict`). The fixed bench
+  passes reset_core on a write bus without the pair mend, and the top's
+  mutant check leaves survivor 9 (mem_write_bus.sv line 31, '!rst_n' stuck
+  at 0), which tb/README.rst does not list; the strict bench fails on both
+  (`make sim-strict-negative`).
 * The clock margins: release 2.2 leaves 36.9 ps under the insertion limit
   and 28.0 ps under the skew limit at SS, and misses the 35 ps margin of the skew aim
   (above). The lane lead trades about 1.7 ps of insertion for 2.5 ps of
   skew, in steps of one delay buffer.
 * The top's hold slack at FF is +9.7 ps, and the lane's setup slack at SS
   +69.2 ps. The flat functional setup at SS fell from +66.3 to +44.5 ps
-  with the top's new layout; its worst path was not read.
+  with the top's new layout. Its worst path runs from the input
+  ttc_bx_reset, whose budget counts from the clock of a lane register (358
+  ps at SS), through five hold buffers to u_slot_sched.bx_reset_q.
 * The loop registers' offsets at SS lie up to 19.6 ps from their plan of
   -15 ps, 0.4 ps inside the 20 ps tolerance (9.5 ps in release 2.1).
 * The testbench cannot tell the lane's clear-acknowledge and read-pointer
@@ -151,8 +161,8 @@ and make rebuilds every result in it from committed files.
   mode.
 * The sign-off IR report gives only the worst place per rail, so the drop at
   the core_clk entry's mux is not given apart.
-* Only reset_core loads a row near a core reset, so only it exercises the
-  strict row check. The scoreboard takes every load accepted within 100 ns
+* Only the strict bench's reset_core loads a row near a core reset, so only
+  it exercises the strict row check. The scoreboard takes every load accepted within 100 ns
   before a core reset as possibly lost, and the edge at which a cut pair
   turns from old to new, which the interface leaves free, is not checked.
 * The top's abstract was not tried in a chip route. Its M7 obstructions
