@@ -223,8 +223,10 @@ average about 20 on 15 cores).  CI itself, which has the locked files,
 failed that commit on the lock.  A rehearsal of bd8ba61 in a clean clone
 beside the locked files, with an empty HOME, passed in 1,415 s (23.6
 minutes), with the lock check passing on both levels, while the second
-run's sign-off shared the machine.  Neither is a measure of CI's time on
-an idle machine.  The top's early check now reads the lane's placed models:
+run's sign-off shared the machine.  A rehearsal of 7b321a6, made the same
+way once the release runs had ended, passed in 1,364 s (22.7 minutes) on
+an otherwise idle machine, the strict bench and its negative cases
+included.  The top's early check now reads the lane's placed models:
 
 .. code-block:: text
 
@@ -344,5 +346,5 @@ Not checked
 * No chip route over the top's abstract was tried.  make
   check-reserved-tracks needs the routed build, so CI checks the
   reservation on the placed DEF alone.
-* The CI rehearsals shared the machine with a release run.
+* Two of the three CI rehearsals shared the machine with a release run.
 

@@ -111,7 +111,8 @@ rehearsal on a clean clone that shared the machine with a release run
 ([runs/ci-1.rst](runs/ci-1.rst)); a rehearsal of 817e156, which adds the
 lane's placed models at three corners, took 26.0 minutes beside a heavier
 release run, and one of bd8ba61, with the locked files beside the clone, 23.6 minutes beside
-the sign-off of that commit ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
+the sign-off of that commit ([runs/release-2.2.rst](runs/release-2.2.rst)). A rehearsal of
+7b321a6 the same way, on an otherwise idle machine, took 22.7 minutes. `build/` may be a link to a cache folder,
 and make rebuilds every result in it from committed files.
 
 ## Weaknesses
