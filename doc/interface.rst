@@ -607,10 +607,11 @@ tx_clkN edge r to the second-half read of lane N's first frame, core_clk edges  
 ================================================================================  ==========  ==========  ==============
 
 The CTRL figure counts from the APB write's completion to slot 0 of the
-earliest crossing that can play the new value.  The first crossing played
-starts there or at the next crossing boundary, up to 27 edges later.  The
-figure takes the larger value when the write ends less than 0.25 ns ahead of
-a core_clk edge.  The STATUS figure counts pclk edges from the rise of
+earliest crossing that can play the new value, with the first core_clk edge
+after the completion as edge 0.  The first crossing played starts there or
+at the next crossing boundary, up to 27 edges later.  The figure takes the
+larger value when the write ends less than 0.25 ns ahead of a core_clk edge.
+The STATUS figure counts pclk edges from the rise of
 core_rst_n, the first pclk edge after the rise being edge 1, to the setup
 edge of the first read of STATUS that returns bit 0 set, with the core_clk
 edge at which the core loads 0.10 to 0.80 ns after edge 1.  The transmit
