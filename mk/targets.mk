@@ -87,8 +87,7 @@ FINAL_MODELS := TOP_MODEL_VIEWS=$(BUILD)/injector/views TOP_MODEL_REFERENCE=$(BU
 signoff-scripts:
 	@status=0; \
 	for check in check-cells scan-shift shift-exit xcheck check-clocks offset-table flat-timing \
-	             model-shift-check model-arcs-compare sync-stages power-levels check-reserved-tracks \
-	             sim-strict; do \
+	             model-shift-check model-arcs-compare sync-stages power-levels check-reserved-tracks; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -100,7 +99,7 @@ signoff-scripts-negative:
 	             flat-timing-negative flat-timing-unclocked-negative \
 	             model-shift-check-negative model-arcs-compare-negative model-merge-negative \
 	             sync-stages-negative sync-stages-mtbf-negative sync-stages-placement-negative \
-	             power-levels-negative check-reserved-tracks-negative sim-strict-negative; do \
+	             power-levels-negative check-reserved-tracks-negative sim-pair-cut-negative; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts-negative: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -74,7 +74,7 @@ class frame_board;
   int  outside_frames [8];
   int  realigned_frames [8];
 
-  // First frame sent after a given time, with the rows of its halves
+  // First frame sent after a given time, with the rows and versions of its halves
   real watch_ns [8];
   int  watch_bx [8];
   bit  watched [8];
@@ -83,6 +83,8 @@ class frame_board;
   int  watched_flags [8];
   int  watched_first_row [8];
   int  watched_second_row [8];
+  int  watched_first_version [8];
+  int  watched_second_version [8];
   int  passed_first_row;
   int  passed_second_row;
 
@@ -496,12 +498,14 @@ class frame_board;
       void'(header_log[lane].pop_front());
 
     if (!watched[lane] && header_ns > watch_ns[lane] && (watch_bx[lane] < 0 || watch_bx[lane] == bx)) begin
-      watched[lane]            = 1;
-      watched_ns[lane]         = header_ns;
-      watched_bx[lane]         = bx;
-      watched_flags[lane]      = flags;
-      watched_first_row[lane]  = passed ? passed_first_row : -1;
-      watched_second_row[lane] = passed ? passed_second_row : -1;
+      watched[lane]                = 1;
+      watched_ns[lane]             = header_ns;
+      watched_bx[lane]             = bx;
+      watched_flags[lane]          = flags;
+      watched_first_row[lane]      = passed ? passed_first_row : -1;
+      watched_second_row[lane]     = passed ? passed_second_row : -1;
+      watched_first_version[lane]  = payload[15:0];
+      watched_second_version[lane] = payload[256 +: 16];
     end
 
     // Header latency, less the word delay

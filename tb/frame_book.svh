@@ -14,7 +14,6 @@ class frame_book;
 
   load_event_t events [2048][$];
   int          tag_of [int];
-  bit          loose  [2048];
 
   // Pairing as the load port applies it, judged from accepted beats
   bit     held_valid;
@@ -106,10 +105,8 @@ class frame_book;
     end
     for (int key = 0; key < 2048; key++)
       for (int i = 0; i < events[key].size(); i++)
-        if (events[key][i].accepted_ns >= since_ns) begin
+        if (events[key][i].accepted_ns >= since_ns)
           events[key][i].uncertain = 1;
-          loose[key] = 1;
-        end
   endfunction
 
   function bit loaded(input int key);
@@ -119,46 +116,81 @@ class frame_book;
   // Whether (first, second) is a state of the row at a header time; a version of -1 is not compared
   function bit state_ok(input int key, input int version_first, input int version_second, input real header_ns,
                         output string why);
-    int  first;
-    int  second;
-    int  count;
-    bit  valid;
-    bit  seen_first;
-    bit  seen_second;
+    int count;
+    int shortest;
+    int longest;
+    int first;
+    int second;
+    count = events[key].size();
+
+    // Events that may be in memory by the header, and those that must be
+    shortest = 0;
+    longest  = 0;
+    for (int i = 0; i < count; i++) begin
+      if (events[key][i].accepted_ns < header_ns)
+        longest = i + 1;
+      if (!events[key][i].uncertain && header_ns - events[key][i].accepted_ns >= stale_ns)
+        shortest = i + 1;
+    end
+    for (int k = shortest; k <= longest; k++)
+      if (prefix_ok(key, k, version_first, version_second))
+        return 1;
+
     first  = -1;
     second = -1;
-    count  = events[key].size();
-    for (int k = 0; k <= count; k++) begin
-      if (k > 0) begin
-        if (events[key][k-1].mask[0])
-          first = events[key][k-1].version_first;
-        if (events[key][k-1].mask[1])
-          second = events[key][k-1].version_second;
-      end
-      valid = (k == 0 || events[key][k-1].accepted_ns < header_ns)
-           && (k == count || events[key][k].uncertain || header_ns - events[key][k].accepted_ns < stale_ns);
-      if (valid && (version_first < 0 || first == version_first) && (version_second < 0 || second == version_second))
-        return 1;
+    for (int i = 0; i < count; i++) begin
+      if (events[key][i].mask[0])
+        first = events[key][i].version_first;
+      if (events[key][i].mask[1])
+        second = events[key][i].version_second;
     end
-
-    // Rows written near a core reset: each half need only be a recorded version
-    if (loose[key]) begin
-      seen_first  = version_first < 0;
-      seen_second = version_second < 0;
-      for (int i = 0; i < events[key].size(); i++) begin
-        if (events[key][i].mask[0] && events[key][i].version_first == version_first)
-          seen_first = 1;
-        if (events[key][i].mask[1] && events[key][i].version_second == version_second)
-          seen_second = 1;
-      end
-      if (seen_first && seen_second)
-        return 1;
-    end
-
     why = $sformatf("link %0d row %0d holds versions (%0d, %0d), not the state sent", key / 256, key % 256,
                     first, second);
     if (count == 0)
       why = $sformatf("link %0d row %0d was never loaded", key / 256, key % 256);
+    return 0;
+  endfunction
+
+  // Whether the first k events leave (first, second) when some of the
+  // uncertain ones are lost.  A lost pair loses both halves, so a half can
+  // come from an event only if every later write of that half can be lost,
+  // and the event that gives the other half is not one of those.
+  function bit prefix_ok(input int key, input int k, input int version_first, input int version_second);
+    int firsts [$];
+    int seconds [$];
+    if (version_first < 0)
+      firsts.push_back(-1);
+    if (version_second < 0)
+      seconds.push_back(-1);
+
+    // Last writes of each half that the state can show
+    for (int i = k - 1; i >= 0; i--) begin
+      if (version_first >= 0 && events[key][i].mask[0]) begin
+        if (events[key][i].version_first == version_first)
+          firsts.push_back(i);
+        if (!events[key][i].uncertain)
+          break;
+      end
+    end
+    for (int i = k - 1; i >= 0; i--) begin
+      if (version_second >= 0 && events[key][i].mask[1]) begin
+        if (events[key][i].version_second == version_second)
+          seconds.push_back(i);
+        if (!events[key][i].uncertain)
+          break;
+      end
+    end
+
+    foreach (firsts[f])
+      foreach (seconds[s]) begin
+        if (firsts[f] < 0 || seconds[s] < 0)
+          return 1;
+        if (seconds[s] > firsts[f] && events[key][seconds[s]].mask[0])
+          continue;
+        if (firsts[f] > seconds[s] && events[key][firsts[f]].mask[1])
+          continue;
+        return 1;
+      end
     return 0;
   endfunction
 

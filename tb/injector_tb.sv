@@ -697,9 +697,123 @@ module injector_tb;
       check_readback(what);
     end
 
+    pair_cut_cases();
     check_core_latencies();
     check_saturation();
     status_cut_cycles();
+  endtask
+
+  // Edges from the first write slot that a pair can take to the slot of its
+  // first write, by the position of the former in its group.  A pair needs
+  // positions 4 and 5 or 5 and 6.
+  function automatic int pair_wait(input int position);
+    return (position == 4 || position == 5) ? 0 : (11 - position) % 7;
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    return outcome == 0 ? "old" : outcome == 1 ? "new" : outcome == -1 ? "torn" : "none";
+  endfunction
+
+  // Core reset at each edge of a pair's writes
+  // The beats transfer at edges a-1 and a into an empty port, so the first
+  // write slot open to the pair is accessed at edge a+3.  That slot is placed
+  // at each position of a group, which puts the first write at edge a+3 to
+  // a+8 and the second one edge later.  The reset falls after each edge from
+  // a to the second write.  The row must be sent whole old or whole new, old
+  // for the reset after edge a, since the beats are still in the port, and
+  // new for the reset after the second write.
+  task automatic pair_cut_cases();
+    int count;
+    int outcome;
+    u_load.drain(2000.0);
+    count = 0;
+    for (int position = 0; position < 7; position++) begin
+      int    last;
+      int    previous;
+      string seen;
+      last     = 4 + pair_wait(position);
+      previous = 0;
+      seen     = "";
+      for (int offset = 0; offset <= last; offset++) begin
+        pair_cut(position, offset, count % 8, 1 + count % 3, outcome);
+        count++;
+        seen = {seen, $sformatf(" %0d:%0s", offset, outcome_name(outcome))};
+        if (outcome < 0)
+          continue;
+        if ((offset == 0 && outcome != 0) || (offset == last && outcome != 1) || outcome < previous)
+          tb_fail($sformatf("pair cut at slot position %0d: core reset after edge a+%0d gave the %0s row", position,
+                            offset, outcome_name(outcome)));
+        previous = outcome;
+      end
+      $display("pair cut, slot position %0d at edge a+3, first write at edge a+%0d: reset after edge a+offset sent%0s",
+               position, 3 + pair_wait(position), seen);
+    end
+  endtask
+
+  // One pair written into a row that holds an older pair, cut by a core reset
+  // after edge a+offset.  outcome is 0 for the old row, 1 for the new one, -1
+  // for any other and -2 when the row was not played.
+  task automatic pair_cut(input int position, input int offset, input int link, input int row, output int outcome);
+    string what;
+    int    old_version;
+    int    new_version;
+    int    tag;
+    int    accepted;
+    int    slot;
+    int    bx;
+    int    first;
+    int    second;
+    real   start_ns;
+    what = $sformatf("pair cut at slot position %0d, reset after edge a+%0d", position, offset);
+
+    // Old row, accepted over 100 ns before the reset so that the book holds it as written
+    tag         = tag_of_row(link, row, shift_link5);
+    old_version = next_version();
+    loads.push_half(link, 0, row, old_version, tag, 0);
+    loads.push_half(link, 1, row, old_version, tag, 0);
+    u_load.drain(2000.0);
+    #(RESET_MIN_NS + 20.0);
+
+    // Beats at edges a-1 and a, the second and third rising edges after the
+    // push, with the slot accessed at edge a+3 at the position
+    @(negedge core_clk);
+    while (!u_ttc.schedule_at(u_ttc.edge_count + 6, slot, bx) || slot % 7 != position)
+      @(negedge core_clk);
+    new_version = next_version();
+    accepted    = u_load.accepted;
+    loads.push_half(link, 0, row, new_version, tag, 0);
+    loads.push_half(link, 1, row, new_version, tag, 0);
+
+    // Reset at the falling edge after edge a+offset
+    repeat (offset + 3)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    if (u_load.accepted != accepted + 2)
+      tb_fail($sformatf("%0s: %0d of the pair's beats transferred by edge a", what, u_load.accepted - accepted));
+    set_strict(0);
+    assert_core_reset(RESET_MIN_NS);
+
+    // Configuration again, BX reset and the row played
+    board.watch(link, $realtime, (window_reg + offset_reg[link] + row) % BX_COUNT);
+    recover(1, 0, what);
+    start_ns = $realtime;
+    while (!board.watched[link] && $realtime - start_ns < 2000.0)
+      @(posedge tx_clk[link]);
+    if (!board.watched[link]) begin
+      tb_fail($sformatf("%0s: link %0d did not play row %0d", what, link, row));
+      outcome = -2;
+      return;
+    end
+    outcome = -1;
+    first   = board.watched_first_version[link];
+    second  = board.watched_second_version[link];
+    if (first == old_version && second == old_version)
+      outcome = 0;
+    else if (first == new_version && second == new_version)
+      outcome = 1;
+    else
+      tb_fail($sformatf("%0s: link %0d row %0d sent versions (%0d, %0d) at %0.3f ns, old %0d and new %0d", what, link,
+                        row, first, second, board.watched_ns[link], old_version, new_version));
   endtask
 
   // Core reset at each core_clk cycle of a status transfer
