@@ -1266,13 +1266,15 @@ Run                     Stimulus and checks                                     
                         Checks that each copy holds a written value or its reset value.
 ======================  ===========================================================================  ==========
 
-The strict bench (``make sim-strict``) applies a patch to copies of three
-bench files and runs every run above on them.  Its reset_core also applies a
-core_rst_n of 100 ns after each core_clk edge from a pair's second beat to its
-second write, at each of the seven positions of the first write slot in its
-group.  The cut row must then be sent whole old or whole new (section 5.5).  Its
-row check also takes an event accepted near a core reset as applied whole or
-lost whole, so that both halves of a frame come from one state of the row.
+reset_core also cuts a pair written through the load port.  A core_rst_n of
+100 ns follows each core_clk edge from the pair's second beat to its second
+write, at each of the seven positions of the first write slot in its group,
+and the row must then be sent whole old or whole new (section 5.5).  The row
+check takes a load accepted near a core reset as applied whole or lost whole,
+so that both halves of every frame come from one state of the row.  ``make
+sim-pair-cut-negative`` builds the bench on two bad write buses, one that cuts
+the pair and one that never clears its chip enables in reset, and passes only
+if reset_core fails on each.
 
 The runs that keep tx_clk nominal and every lane at word delay 0 print the
 header latency figure, and the workload run prints the payload figure, as

@@ -1,7 +1,7 @@
 Release 2.2: a pair whole across a core reset, and the top's M7 abstract
 =========================================================================
 
-Release 2.2 is built from commit bd8ba61.  A clean clone of the
+Release 2.2 is built from commit 1cf1823.  A clean clone of the
 repository, with the locked limits beside it, ran ``make signoff
 SIGNOFF_THREADS=8``.  It builds both levels from the RTL to GDS and
 hand-off views with the flow's four threads, runs the sign-off command with
@@ -13,14 +13,23 @@ release folder.
 Both levels are signed off: SIGNOFF PASS on the lane and on the top, in
 make signoff and with ``--release``.
 
-Two release runs were made.  The first, of commit 817e156, passed every
-check but the lock, and on the top the levels check, which read the lane's
-failed run (*First run: the lock*).  Commit bd8ba61 put the three bench
-files back to their fixed text and moved the new bench case into a patch
-over copies of them (*Strict bench*).  It changes no RTL, constraint or
-flow input, so the second run reused the first run's clone and build:
-every flow stage's digest was unchanged and no stage ran again.  The
+Three release runs were made, each of a commit with the same RTL,
+constraints and flow inputs, so the second and third reused the first run's
+build: every flow stage's digest was unchanged and no stage ran again.  The
 clone's final DEFs and written abstracts equal those of the working build.
+
+=========  ==================================================  =====================================
+Commit     Bench                                               Verdict
+=========  ==================================================  =====================================
+817e156    the pair-cut case and the strict row check in the   lock failed on both levels, levels
+           three bench files, which then differed from their   failed on the top (*First run: the
+           fixed copies                                        lock*)
+bd8ba61    the three files at their fixed text, the case and   SIGNOFF PASS on both levels; the
+           the check in a patch over copies of them, run by    sign-off command's bench did not cut
+           make sim-strict                                     a pair
+1cf1823    the fixed copies of the three files, which now      SIGNOFF PASS on both levels
+           hold the case and the check; the patch removed
+=========  ==================================================  =====================================
 
 The first run's clone was made at commit 3436913.  The locked files were
 copied in, and the three bench files then checked out again from the
@@ -28,7 +37,8 @@ commit, since the copy puts back their fixed text.  Four commits that
 change only the committed abstracts and models of the top, the offset
 table and the pending list followed it while that run went on, and were
 pulled into the clone before the checks that read them ran.  No stage of
-the flow reads those files.
+the flow reads those files.  The clone of the third run was made at
+1cf1823 and the locked files copied in, which changed none of its files.
 
 Changes from release 2.1
 ------------------------
@@ -45,10 +55,10 @@ Changes from release 2.1
   lane's input register and first-half holder, and the held-word transfers
   are not cut by a reset of their source (*sunlight-inj Interface*,
   section 11).
-* The strict bench cuts a pair at each core_clk edge from its second beat
-  to its second write, at each of the seven write-slot positions, and its
+* reset_core cuts a pair at each core_clk edge from its second beat to its
+  second write, at each of the seven write-slot positions, and the
   scoreboard accepts a row near a core reset only whole old or whole new
-  (*Pair cut by a core reset*, *Strict bench*).
+  (*Pair cut by a core reset*, *Bench*).
 * The top's abstract blocks M7 only under the top's own M7 metal, so every
   reserved M7 track is open to the chip's router.  make check-reserved-tracks,
   which make signoff runs, reads the routed GDS and the written abstract
@@ -63,10 +73,10 @@ Changes from release 2.1
 Sign-off
 --------
 
-The verdicts of the run of bd8ba61 are listed below, make signoff first
+The verdicts of the run of 1cf1823 are listed below, make signoff first
 and the release runs after it.  In runs/runs.csv they are
-lane-signoff-12, injector-signoff-14, lane-release-9 and
-injector-release-8.
+lane-signoff-13, injector-signoff-15, lane-release-10 and
+injector-release-9.
 
 .. code-block:: text
 
@@ -79,13 +89,25 @@ injector-release-8.
     SIGNOFF PASS injector: 31 passed; not applicable: frozen, antenna, faults
                                                                    (--release)
 
-The committed abstracts equal the built ones (rebuilt).  The fixed bench
-gave mutant scores of 93.3 / 90% (all / control) on the lane and 90.0 /
-90% on the top, against 85 / 70%; the first run's bench, which carried the
-new case, gave 93.3 / 90% on both.  The top's draw left survivor 9
-(mem_write_bus.sv line 31, '!rst_n' stuck at 0 in enable_q), which the
-strict bench catches (*Strict bench*).  make signoff recorded the same
-figures in runs/signoff.csv as the first run.
+The committed abstracts equal the built ones (rebuilt).  The mutant scores
+are listed below with the draws' survivors, against limits of 85 / 70%.
+Mutant 9 of the top (mem_write_bus.sv line 31, '!rst_n' stuck at 0 in
+enable_q) is caught by reset_core, which survived the bench of bd8ba61.
+
+=====  ===============  ======================  ================================================
+Level  all / control    run of bd8ba61          survivors, run of 1cf1823
+=====  ===============  ======================  ================================================
+lane   93.3 / 90%       93.3 / 90%              29, 30 (all); 91, 101 (control)
+top    93.3 / 90%       90.0 / 90%, survivor 9  5, 7 (all); 91, 97 (control)
+=====  ===============  ======================  ================================================
+
+The top's four survivors are the ones that tb/README.rst lists in its
+survivor table.  The lane's are in its lane table, which gives the
+lane_fifo.sv lines of revision 2 (118, 193 and 222, now 127, 202 and 231).
+
+Coverage is 99.1 / 98.0% (lines / branches) on the top and 97.9 / 95.8% on
+the lane.  make signoff recorded the same figures in runs/signoff.csv as
+the runs of bd8ba61 and 817e156.
 
 The main figures of release 2.1 and release 2.2 are listed below.
 
@@ -121,37 +143,39 @@ The first run, of 817e156, gave:
 
 Those three files then carried the pair-cut case of reset_core and the
 strict row check.  The locked bench description, which tb/README.rst
-equals, describes the pair-cut case, but the locked copies of the three
-files predate it.  The sign-off command refuses a pending row for the lock
+equals, described the pair-cut case, but the locked copies of the three
+files then predated it.  The sign-off command refuses a pending row for the lock
 ("the lock can't be left open"), and CI, which has the locked files,
 failed the lock check on both levels.
 
-Strict bench
-------------
+Bench
+-----
 
-The three files are their fixed text again, and tb/strict/bench.patch
-holds the pair-cut case and the strict row check as a patch over them.
-make sim-strict copies the bench into the build, applies the patch with
-no fuzz and runs every bench run on it; all 12 passed in the release run's
-own scripts.  make sim-strict-negative builds the strict bench on two bad
-write buses (tests/cases/pair_cut) and passes only if reset_core fails on
-each:
+At bd8ba61 the three bench files were their fixed text again, and a patch
+over copies of them (tb/strict/bench.patch, run by make sim-strict) held
+the pair-cut case and the strict row check.  The fixed copies of the three
+files now hold that patch applied to those files and nothing else, and
+1cf1823 copies them in and removes the patch and make sim-strict.  The
+sign-off command's bench, gatesim, mutant and coverage checks thus run the
+case.  make sim-pair-cut-negative builds the bench on two bad write buses
+(tests/cases/pair_cut) and passes only if reset_core fails on each:
 
 .. code-block:: text
 
-    sim-strict-negative: reset_core failed on the bad write bus unmended, as it must
+    sim-pair-cut-negative: reset_core failed on the bad write bus unmended, as it must
     BENCH FAIL 26988.915 ns: pair cut at slot position 0, reset after edge a+6:
         link 6 row 1 sent versions (2080, 2079) at 26963.965 ns, old 2079 and new 2080
-    sim-strict-negative: reset_core failed on the bad write bus reset_ignored, as it must
+    sim-pair-cut-negative: reset_core failed on the bad write bus reset_ignored, as it must
     BENCH FAIL 25747.652 ns: lane 5: frame BX 2026 flags 0000 at 25723.950 ns: halves
         are versions (2078, 2077): link 5 row 3 holds versions (2078, 2078), not the state sent
 
 The first bad case is the write bus of release 2.1, which clears its chip
 enables at the first edge in reset whatever the write; the second never
-clears them, which is survivor 9 of the top's mutant check.  On the first,
-the fixed bench's reset_core passed (one run of a bench built by hand from
-the fixed files and the bad RTL).  Both targets run in CI; sim-strict runs
-in make signoff, and sim-strict-negative in make signoff-scripts-negative.
+clears them, which is mutant 9 of the top.  The bench of bd8ba61 passed
+reset_core on the first (one run of a bench built by hand from those files
+and the bad RTL).  The target runs in CI and in make
+signoff-scripts-negative, and was seen to fail when given a failure text
+that reset_core does not print.
 
 Pair cut by a core reset
 ------------------------
@@ -183,10 +207,10 @@ coming at the reset after the first write:
     pair cut, slot position 4 at edge a+3, first write at edge a+3: reset after
         edge a+offset sent 0:old 1:old 2:new 3:new 4:new
 
-The strict bench's reset_core takes about 11 s.  Every run of make sim and
-make sim-4state passed on the release RTL in the first run, and make sim
-again on the fixed bench at bd8ba61.  The loose acceptance of the fixed
-bench never flagged the torn row; only the new case's own check did.
+reset_core takes about 12 s.  Every run of make sim passed on the release
+RTL at 1cf1823, and every run of make sim-4state in the first run.  The
+loose acceptance of the bench of bd8ba61 never flagged the torn row; only
+the new case's own check did.
 
 Reserved M7 tracks
 ------------------
@@ -226,7 +250,12 @@ minutes), with the lock check passing on both levels, while the second
 run's sign-off shared the machine.  A rehearsal of 7b321a6, made the same
 way once the release runs had ended, passed in 1,364 s (22.7 minutes) on
 an otherwise idle machine, the strict bench and its negative cases
-included.  The top's early check now reads the lane's placed models:
+included.  A rehearsal of 1cf1823 the same way passed in 1,500 s (25.0
+minutes), with the lock check passing on both levels and make
+sim-pair-cut-negative failing on both bad cases as it must.  It shared the
+machine with the third run's sign-off of the top and own scripts, which
+start at most ten threads on 15 cores.  The top's early check now reads
+the lane's placed models:
 
 .. code-block:: text
 
@@ -244,8 +273,8 @@ Own checks
 
 The own target scripts ran on the routed design with the sign-off
 command's netlists and parasitics.  The table gives release 2.1 (run of
-66f704d) and release 2.2 (run of bd8ba61).  Every figure of the run of
-817e156 was the same, but the power check.
+66f704d) and release 2.2 (run of 1cf1823).  Every figure of the runs of
+817e156 and bd8ba61 was the same, but the power check of 817e156.
 
 =============================================  =====================  =====================
 Check                                          Release 2.1            Release 2.2
@@ -282,7 +311,6 @@ four-state check after reset                   16,314 checks,         16,314 che
 top models, both modes                         pass                   pass
 reserved M7 tracks                             not checked            pass
 power of both levels                           pass                   pass
-strict bench, 12 runs                          not run                pass
 =============================================  =====================  =====================
 
 The clock check fails only on the skew aim at SS, which stands in
@@ -298,8 +326,8 @@ budget counts from the clock pin of a lane register (358.1 ps at SS),
 through its input buffer (39 ps) and five hold buffers (148 ps) to
 u_slot_sched.bx_reset_q, and meets its edge by 44.5 ps.
 
-make power-levels passed in the run of bd8ba61; in the run of 817e156 it
-failed on the lane's failed run, with the same powers:
+make power-levels passed in the runs of bd8ba61 and 1cf1823; in the run of
+817e156 it failed on the lane's failed run, with the same powers:
 
 .. code-block:: text
 
@@ -310,41 +338,33 @@ failed on the lane's failed run, with the same powers:
 Negative cases
 --------------
 
-While the first run went on, the whole make signoff-scripts-negative set
-ran on the working build of 817e156, whose final DEFs and written
-abstracts equal the release run's, into a targets folder of its own.  Each
-of its 17 targets, make check-reserved-tracks-negative included, failed on
-its bad inputs as it must.  At bd8ba61 and after it, only the new target
-make sim-strict-negative was run, on the working build and in the CI
-rehearsal, and it failed on both bad cases as it must.  The set was not run
-on the release build itself.
+While the third run went on, the whole make signoff-scripts-negative set
+ran at 1cf1823 on the working build, whose final DEFs and written
+abstracts equal the release run's.  Each of its 18 targets failed on its
+bad inputs as it must, make sim-pair-cut-negative on both bad write buses.
+The set was not run on the release build itself.
 
 Release folder
 --------------
 
 make release-views wrote 22 files into build/release: both levels' GDS,
 LEF, netlist, Liberty at SS, TT and FF with both modes' arcs, SPEF at the
-three corners and both SDCs, with MANIFEST.tsv naming bd8ba61aa9c0.
+three corners and both SDCs, with MANIFEST.tsv naming 1cf1823e5d75.
 runs/signoff.csv was put back to the committed file before it ran, and no
 flow stage ran again.  The make signoff of the clone wrote the same
-runs/signoff.csv as the working build.  The clone's final DEFs equal the
-working build's.
+runs/signoff.csv as the committed one.  The clone's final DEFs and written
+abstracts equal the working build's.
 
 Not checked
 -----------
 
-* The sign-off command's bench, mutant and coverage checks run the fixed
-  bench, whose reset_core does not cut a pair and whose row check takes
-  each half of a row written near a core reset as any recorded version.
-  The pair cut is checked by make sim-strict alone, which the sign-off
-  command does not run.  tb/README.rst, which the lock fixes, describes the
-  pair-cut case under reset_core, and does not list the top's survivor 9.
-* Only the strict bench's reset_core loads a row near a core reset.  The scoreboard takes
-  every load accepted within 100 ns before a core reset as possibly lost,
-  and the edge at which a cut pair turns from old to new is not checked,
-  since the interface leaves it free.
+* Only reset_core loads a row near a core reset, so only it exercises the
+  strict row check.  The scoreboard takes every load accepted within 100 ns
+  before a core reset as possibly lost, and the edge at which a cut pair
+  turns from old to new is not checked, since the interface leaves it
+  free.
 * No chip route over the top's abstract was tried.  make
   check-reserved-tracks needs the routed build, so CI checks the
   reservation on the placed DEF alone.
-* Two of the three CI rehearsals shared the machine with a release run.
+* Three of the four CI rehearsals shared the machine with a release run.
 

@@ -112,3 +112,7 @@ lane-signoff-12,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,bd8ba61
 injector-signoff-14,injector,signoff,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,bd8ba61
 lane-release-9,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,bd8ba61
 injector-release-8,injector,release,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,bd8ba61
+lane-signoff-13,lane,signoff,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1cf1823
+injector-signoff-15,injector,signoff,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,1cf1823
+lane-release-10,lane,release,69.2,0.0,7.6,0,0,2344.1,12306,232,26.7,1cf1823
+injector-release-9,injector,release,102.6,0.0,9.7,0,0,5430.1,41667,580,66.8,1cf1823

@@ -14,8 +14,8 @@ drives an 80-bit word to its PHY at 400.8 MHz. The core clock is 1122.2 MHz.
 
 ## Status
 
-**Release 2.2 (commit bd8ba61) is signed off: SIGNOFF PASS on the lane
-and on the top.** One clean `make signoff` of bd8ba61, with the locked
+**Release 2.2 (commit 1cf1823) is signed off: SIGNOFF PASS on the lane
+and on the top.** One clean `make signoff` of 1cf1823, with the locked
 limits beside it, passed every check of the sign-off command on both
 levels (lane 28, top 30), and `signoff run --release` passed on both
 (lane 29, top 31). Every own target script passed but the clock check,
@@ -31,25 +31,19 @@ bus keeps the chip enable of the pair's second write at the first edge in
 reset), opens every reserved M7 track in the top's abstract, checks the
 reservation on the routed layout and in the abstract, and times the lanes
 in CI's early check of the top from the lane's placed models at SS, TT and
-FF ([runs/release-2.2.rst](runs/release-2.2.rst)). The bench files that
-the sign-off lock fixes are their fixed text. The case that cuts a pair by
-a core reset, and the strict row check that goes with it, are a patch over
-copies of them, `tb/strict/bench.patch`, which `make sim-strict` runs in
-CI and in `make signoff`. The fixed bench's own reset_core does not cut a
-pair, though tb/README.rst describes that case under it (Weaknesses). The
-commits after bd8ba61 add a second bad case to `make sim-strict-negative`,
-reword the strict patch's header, and change documents, records and this
-README. RTL freeze of revision 3 is
-commit 7e72c5f; the pair mend is be5f50a.
+FF ([runs/release-2.2.rst](runs/release-2.2.rst)). The bench that the
+sign-off command runs cuts a pair by a core reset in reset_core and
+accepts the row only whole old or whole new, and `make
+sim-pair-cut-negative` shows that reset_core fails on two bad write buses.
+The commits after 1cf1823 change documents, records and this README. RTL
+freeze of revision 3 is commit 7e72c5f; the pair mend is be5f50a.
 
-The first release run of 2.2, of commit 817e156, failed the lock check,
-because those three bench files then carried the new case. Release 2.1
-(66f704d) met every target but missed its two clock aims. Releases 2.0
-(1a5ab6e), 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are signed off.
-Each release and its changes are recorded in `runs/release-*.rst`. The
-table below gives the release run of bd8ba61.
+Release 2.1 (66f704d) met every target but missed its two clock aims.
+Releases 2.0 (1a5ab6e), 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are
+signed off. Each release and its changes are recorded in
+`runs/release-*.rst`. The table below gives the release run of 1cf1823.
 
-| Target | Specification | Release 2.2, run of bd8ba61 (release 2.1 in brackets) | Source |
+| Target | Specification | Release 2.2, run of 1cf1823 (release 2.1 in brackets) | Source |
 |---|---|---|---|
 | Setup at SS with 5% OCV, every mode | slack >= 0 | lane +69.2 ps (the same), top +102.6 ps (+104.7) | sign-off |
 | Hold at FF (and SS, TT), every mode | slack >= 0 | lane +7.6 ps (the same), top +9.7 ps (+8.8) | sign-off |
@@ -76,7 +70,7 @@ table below gives the release run of bd8ba61.
 | Power at SS on the workload | reported | 158.2 mW, of which the lanes 8 x 2.06 mW and the clock network 2.79 mW (158.3 and 2.88 mW) | sign-off, `make power-levels` |
 | DRC, LVS, router | clean | clean at both levels | sign-off |
 | Coverage, lines / branches | 90% | top 99.1 / 98.0%, lane 97.9 / 95.8% | sign-off, CI |
-| Mutants, all / control | 85% / 70% | top 90.0 / 90% (93.3 / 90%), lane 93.3 / 90% (the same) | sign-off, CI |
+| Mutants, all / control | 85% / 70% | top 93.3 / 90% (the same), lane 93.3 / 90% (the same) | sign-off, CI |
 | Scan shift, 36 chains; shift mode in mid-playback | every chain shifts; every word after the reload | 38,697 flops; 20,952 words and 271 frames on 8 lanes | own checks |
 | Top models, both modes | shift ports timed from the model, func arcs unchanged | 36 scan ports at SS, TT and FF; 2,056 func and 2,098 shift arcs equal | own check |
 | No unknown control output after reset | four-state simulation | 16,314 checks, none unknown | own check on the RTL |
@@ -92,41 +86,29 @@ command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, the strict bench and its negative cases, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, the bench on two bad write buses, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
 | `make signoff` | both levels to GDS and hand-off views, the sign-off command on the lane and on the top, then the project's own target scripts |
 | `make signoff-scripts-negative` | every own check on its bad inputs, each of which must fail |
 | `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
 | `make abstracts`, `make offset-table-update` | copy the built LEF and Liberty models to `views/` and write `doc/offsets.rst`, both of which sign-off and `make offset-table` compare |
 | `make sim`, `make sim-4state`, `make model` | every bench run in two- and four-state simulation; the Murphi models of the slot scheduler |
-| `make sim-strict`, `make sim-strict-negative` | every bench run on the strict bench (`tb/strict/bench.patch` over copies of three bench files), which adds the pair-cut case and the strict row check to reset_core; the same on two bad write buses, each of which must fail |
+| `make sim-pair-cut-negative` | the bench's reset_core on two bad write buses (`tests/cases/pair_cut`), each of which must fail |
 | `make sync-stages`, `make mtbf-deck` | synchronizer placement and MTBF; the circuit simulation behind the MTBF figures |
 
 A release is built from a clean checkout of its commit, with the locked
 limits beside it, by `make signoff`, then `signoff run --release` on each
-level and `make release-views`. Release 2.2 builds from bd8ba61, 2.1 from
+level and `make release-views`. Release 2.2 builds from 1cf1823, 2.1 from
 66f704d, 2.0 from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
 of that commit's flow), 1.1 from f421dc1 and 1.0 from bb1d83a. `.ci/run`
-installs what CI uses and calls `make ci`, which took 16.2 minutes in a
-rehearsal on a clean clone that shared the machine with a release run
-([runs/ci-1.rst](runs/ci-1.rst)); a rehearsal of 817e156, which adds the
-lane's placed models at three corners, took 26.0 minutes beside a heavier
-release run, and one of bd8ba61, with the locked files beside the clone, 23.6 minutes beside
-the sign-off of that commit ([runs/release-2.2.rst](runs/release-2.2.rst)). A rehearsal of
-7b321a6 the same way, on an otherwise idle machine, took 22.7 minutes. `build/` may be a link to a cache folder,
+installs what CI uses and calls `make ci`. A rehearsal of 1cf1823 on a
+clean clone beside the locked limits, with an empty HOME, passed in 25.0
+minutes while a release run shared the machine; one of 7b321a6, with the
+bench of an earlier commit, took 22.7 minutes on an otherwise idle
+machine ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
 and make rebuilds every result in it from committed files.
 
 ## Weaknesses
 
-* The fixed bench, which the sign-off command's bench, mutant and coverage
-  checks run, does not cut a pair by a core reset, and its row check takes
-  each half of a row written near a core reset as any recorded version of
-  that half. tb/README.rst, which the lock fixes too, describes the
-  pair-cut case under reset_core all the same. The case and the strict
-  check run on the strict bench alone (`make sim-strict`). The fixed bench
-  passes reset_core on a write bus without the pair mend, and the top's
-  mutant check leaves survivor 9 (mem_write_bus.sv line 31, '!rst_n' stuck
-  at 0), which tb/README.rst does not list; the strict bench fails on both
-  (`make sim-strict-negative`).
 * The clock margins: release 2.2 leaves 36.9 ps under the insertion limit
   and 28.0 ps under the skew limit at SS, and misses the 35 ps margin of the skew aim
   (above). The lane lead trades about 1.7 ps of insertion for 2.5 ps of
@@ -162,8 +144,8 @@ and make rebuilds every result in it from committed files.
   mode.
 * The sign-off IR report gives only the worst place per rail, so the drop at
   the core_clk entry's mux is not given apart.
-* Only the strict bench's reset_core loads a row near a core reset, so only
-  it exercises the strict row check. The scoreboard takes every load accepted within 100 ns
+* Only reset_core loads a row near a core reset, so only it exercises the
+  strict row check. The scoreboard takes every load accepted within 100 ns
   before a core reset as possibly lost, and the edge at which a cut pair
   turns from old to new, which the interface leaves free, is not checked.
 * The top's abstract was not tried in a chip route. Its M7 obstructions
