@@ -254,7 +254,9 @@ included.  A rehearsal of 1cf1823 the same way passed in 1,500 s (25.0
 minutes), with the lock check passing on both levels and make
 sim-pair-cut-negative failing on both bad cases as it must.  It shared the
 machine with the third run's sign-off of the top and own scripts, which
-start at most ten threads on 15 cores.  The top's early check now reads
+start at most ten threads on 15 cores.  A rehearsal of e49cfee, whose
+checks are those of 1cf1823, passed the same way in 1,425 s (23.8 minutes)
+on an otherwise idle machine.  The top's early check now reads
 the lane's placed models:
 
 .. code-block:: text
@@ -366,5 +368,5 @@ Not checked
 * No chip route over the top's abstract was tried.  make
   check-reserved-tracks needs the routed build, so CI checks the
   reservation on the placed DEF alone.
-* Three of the four CI rehearsals shared the machine with a release run.
+* Three of the five CI rehearsals shared the machine with a release run.
 

@@ -100,11 +100,10 @@ limits beside it, by `make signoff`, then `signoff run --release` on each
 level and `make release-views`. Release 2.2 builds from 1cf1823, 2.1 from
 66f704d, 2.0 from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
 of that commit's flow), 1.1 from f421dc1 and 1.0 from bb1d83a. `.ci/run`
-installs what CI uses and calls `make ci`. A rehearsal of 1cf1823 on a
-clean clone beside the locked limits, with an empty HOME, passed in 25.0
-minutes while a release run shared the machine; one of 7b321a6, with the
-bench of an earlier commit, took 22.7 minutes on an otherwise idle
-machine ([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
+installs what CI uses and calls `make ci`. A rehearsal of e49cfee on a
+clean clone beside the locked limits, with an empty HOME, passed in 23.8
+minutes on an otherwise idle machine
+([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
 and make rebuilds every result in it from committed files.
 
 ## Weaknesses
