@@ -183,8 +183,12 @@ tx_rstN_n   Clears lane N's transmit side: framer, delay line, encoder running
             Other lanes and the core are not affected.
 presetn     Clears every APB register to its reset value and every status copy
             to 0.  apb_pready is 0 while the reset is asserted and until just
-            after edge r+1.  A configuration transfer in flight is not cut.  It
-            completes with the written value when its destination is running.
+            after edge r+1.  A configuration transfer in flight is not cut.  A
+            written value whose transfer has not started is cleared with its
+            register and never sent, so a value written less than
+            CONFIG_LATENCY before presetn asserts may never be used.  A
+            transfer in flight completes with the written value when its
+            destination is running.
             When the destination is in reset too, its copy takes its reset
             value, and it can still take the written value if the request is
             up when the destination leaves reset.  The reset values are then
@@ -644,7 +648,8 @@ of that domain is in flight.  The held word never changes while its request
 is up, nor until the destination can no longer capture it.  A reset of the
 source does not cut a transfer in flight, and a request is withdrawn only when
 the destination is in reset too (*sunlight-inj Specification*, section 9.1).
-A value is in use within CONFIG_LATENCY of the APB write that set it.
+A value is in use within CONFIG_LATENCY of the APB write that set it, unless
+presetn asserts within that time (section 4).
 
 The core applies a new copy at a crossing boundary, so a crossing never mixes
 two copies.  A lane applies a new word delay at an output frame boundary
@@ -694,5 +699,6 @@ APB write while a transfer of that domain is in flight    The held word is sent 
 presetn while a configuration transfer is in flight       The transfer completes with its held value when the destination
                                                           is running.  A destination in reset takes its reset value.
                                                           The reset values follow (section 4).
+APB write less than CONFIG_LATENCY before presetn          The value may never be used (section 4).
 APB read while a status snapshot arrives                  The read returns the old or the new snapshot, whole.
 ========================================================  ===============================================================
