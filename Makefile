@@ -56,7 +56,7 @@ signoff-function:
 
 # In CI the top's mutants take longest, about twice the lane's functional
 # checks, so the lane's flow through placement, its equivalence proof, the
-# bench's bad write buses and both early checks run in their shadow.
+# bench's bad cases and both early checks run in their shadow.
 ci-function:
 	@mkdir -p $(BUILD)/signoff_ci
 	status=0; \
@@ -65,7 +65,7 @@ ci-function:
 	signoff run signoff/lane.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(BUILD)/signoff_ci/lane \
 	    > $(BUILD)/signoff_ci/lane.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory lane-ci lane-equiv lane-equiv-negative sim-pair-cut-negative \
-	    injector-early || status=1; \
+	    sim-offset-apply-negative injector-early || status=1; \
 	wait $$top || status=1; \
 	grep -v "^ *note:" $(BUILD)/signoff_ci/injector.log $(BUILD)/signoff_ci/lane.log; \
 	exit $$status

@@ -12,10 +12,16 @@ SIM_RUNS    := workload reset_core reset_tx reset_apb reset_min bx_reset_slots \
                tx_slow jitter delay_change orbit reload apb_cut
 
 SIM_RTL     := $(sort $(wildcard rtl/*.sv))
-SIM_TB      := tb/injector_tb_pkg.sv tb/tb_clock.sv tb/apb_master.sv tb/load_driver.sv \
+SIM_PARTS   := tb/injector_tb_pkg.sv tb/tb_clock.sv tb/apb_master.sv tb/load_driver.sv \
                tb/ttc_driver.sv tb/phy_monitor.sv tb/models/fakeram7_256x256.sv \
-               tb/models/ICGx1_ASAP7_75t_R.sv tb/injector_tb.sv
+               tb/models/ICGx1_ASAP7_75t_R.sv
+SIM_TB      := $(SIM_PARTS) tb/injector_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
+
+# Second bench: core copies applied at restarts
+OFFSET_DIR  := $(BUILD)/sim_offset_apply
+OFFSET_TOP  := offset_apply_tb
+OFFSET_TB   := $(SIM_PARTS) tests/offset_apply/offset_apply_tb.sv
 
 .PHONY: sim sim-4state
 
@@ -34,6 +40,17 @@ $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_TB)
 	@mkdir -p $(SIM_DIR)
 	printf '%s\n' $(SIM_RTL) +incdir+tb $(SIM_TB) > $@
 
+$(OFFSET_DIR)/obj/bench: $(SIM_RTL) $(OFFSET_TB) $(SIM_HEADERS)
+	@mkdir -p $(OFFSET_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --x-initial unique --x-assign unique -Itb \
+	  --top-module $(OFFSET_TOP) -Mdir $(OFFSET_DIR)/obj -o bench \
+	  $(SIM_RTL) $(OFFSET_TB) > $(OFFSET_DIR)/build.log 2>&1 || { tail -20 $(OFFSET_DIR)/build.log; exit 1; }
+
+$(OFFSET_DIR)/files.f: $(SIM_RTL) $(OFFSET_TB)
+	@mkdir -p $(OFFSET_DIR)
+	printf '%s\n' $(SIM_RTL) +incdir+tb $(OFFSET_TB) > $@
+
 # ------------------------------------------------------------------------------
 # Runs: each passes when its last line is BENCH PASS and no check failed
 # ------------------------------------------------------------------------------
@@ -49,7 +66,7 @@ verdict() { \
 }
 endef
 
-sim: $(SIM_DIR)/obj/bench
+sim: $(SIM_DIR)/obj/bench $(OFFSET_DIR)/obj/bench
 	@$(SIM_VERDICT); \
 	status=0; \
 	for run in $(SIM_RUNS); do \
@@ -59,9 +76,14 @@ sim: $(SIM_DIR)/obj/bench
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict $(SIM_DIR)/run.$$run.log $$run $$seconds $$code || status=1; \
 	done; \
+	start=$$(date +%s.%N); \
+	code=0; \
+	$(OFFSET_DIR)/obj/bench +test=offset_apply +period_ns=$(SIM_PERIOD) > $(OFFSET_DIR)/run.offset_apply.log 2>&1 || code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	verdict $(OFFSET_DIR)/run.offset_apply.log offset_apply $$seconds $$code || status=1; \
 	exit $$status
 
-sim-4state: $(SIM_DIR)/files.f
+sim-4state: $(SIM_DIR)/files.f $(OFFSET_DIR)/files.f
 	@$(SIM_VERDICT); \
 	status=0; \
 	for run in $(SIM_RUNS); do \
@@ -71,4 +93,9 @@ sim-4state: $(SIM_DIR)/files.f
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict $(SIM_DIR)/four_state.$$run.log $$run $$seconds $$code || status=1; \
 	done; \
+	start=$$(date +%s.%N); \
+	code=0; \
+	$(OFFSET_4STATE) +test=offset_apply > $(OFFSET_DIR)/four_state.offset_apply.log 2>&1 || code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	verdict $(OFFSET_DIR)/four_state.offset_apply.log offset_apply $$seconds $$code || status=1; \
 	exit $$status

@@ -44,3 +44,42 @@ sim-pair-cut-negative: $(foreach case,$(PAIR_CUT_CASES),$(NEGATIVE_DIR)/$(firstw
 	  fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Offset of a copy applied at a restart
+# ------------------------------------------------------------------------------
+# The case of tests/cases/offset_apply is a copy of the RTL whose first read
+# after a restart takes link 0's new offset shifted by one bit.  The
+# offset_apply bench must fail on it, naming a row of link 0.
+
+OFFSET_NEGATIVE_DIR := $(OFFSET_DIR)/negative
+OFFSET_CASE         := tests/cases/offset_apply/start_offset_halved.patch
+
+.PHONY: sim-offset-apply-negative
+
+$(OFFSET_NEGATIVE_DIR)/rtl/.patched: $(SIM_RTL) $(OFFSET_CASE)
+	rm -rf $(OFFSET_NEGATIVE_DIR)/rtl
+	@mkdir -p $(OFFSET_NEGATIVE_DIR)
+	cp -r rtl $(OFFSET_NEGATIVE_DIR)/rtl
+	patch -d $(OFFSET_NEGATIVE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch -s < $(OFFSET_CASE)
+	touch $@
+
+$(OFFSET_NEGATIVE_DIR)/obj/bench: $(OFFSET_NEGATIVE_DIR)/rtl/.patched $(OFFSET_TB) $(SIM_HEADERS)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --x-initial unique --x-assign unique -Itb \
+	  --top-module $(OFFSET_TOP) -Mdir $(OFFSET_NEGATIVE_DIR)/obj -o bench \
+	  $(patsubst rtl/%,$(OFFSET_NEGATIVE_DIR)/rtl/%,$(SIM_RTL)) $(OFFSET_TB) \
+	  > $(OFFSET_NEGATIVE_DIR)/build.log 2>&1 || { tail -20 $(OFFSET_NEGATIVE_DIR)/build.log; exit 1; }
+
+sim-offset-apply-negative: $(OFFSET_NEGATIVE_DIR)/obj/bench
+	@log=$(OFFSET_NEGATIVE_DIR)/run.offset_apply.log; \
+	code=0; \
+	$(OFFSET_NEGATIVE_DIR)/obj/bench +test=offset_apply +period_ns=$(SIM_PERIOD) > $$log 2>&1 || code=$$?; \
+	if grep -q "BENCH FAIL.*link 0.*row" $$log && \
+	   [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "sim-offset-apply-negative: offset_apply failed on the halved start offset, as it must"; \
+	  grep -m1 "BENCH FAIL.*link 0.*row" $$log; \
+	else \
+	  echo "sim-offset-apply-negative: offset_apply did not fail on the halved start offset (exit code $$code)"; \
+	  tail -5 $$log; exit 1; \
+	fi

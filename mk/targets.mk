@@ -99,7 +99,8 @@ signoff-scripts-negative:
 	             flat-timing-negative flat-timing-unclocked-negative \
 	             model-shift-check-negative model-arcs-compare-negative model-merge-negative \
 	             sync-stages-negative sync-stages-mtbf-negative sync-stages-placement-negative \
-	             power-levels-negative check-reserved-tracks-negative sim-pair-cut-negative; do \
+	             power-levels-negative check-reserved-tracks-negative sim-pair-cut-negative \
+	             sim-offset-apply-negative; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_MODELS) || { echo "signoff-scripts-negative: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

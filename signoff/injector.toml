@@ -45,6 +45,21 @@ gds  = "$lane_views/lane.gds"
 lib  = { slow = "$lane_views/lane_SS.lib", typical = "$lane_views/lane_TT.lib", fast = "$lane_views/lane_FF.lib" }
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+# A second bench of the top writes the core configuration while every
+# crossing boundary is a BX reset, so that each new copy is applied at a
+# restart.
+
+[[extra_bench]]
+top       = "offset_apply_tb"
+files     = ["tb/injector_tb_pkg.sv", "tb/tb_clock.sv", "tb/apb_master.sv", "tb/load_driver.sv",
+             "tb/ttc_driver.sv", "tb/phy_monitor.sv", "tests/offset_apply/offset_apply_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=offset_apply"]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # The scan ports carry no functional data, but every port keeps a delay in
