@@ -689,6 +689,8 @@ BX reset or slip with its SYNC_COUNT field at 0xFFFF      Revisions 2 and 3: the
 two restarts a few edges apart                            Each takes effect at its own edge plus TTC_LATENCY.
 orbit marker after a restart                              Expected at the restart edge plus ORBIT_EDGES, never a slip there.
 core configuration write while playing                    Applied at a crossing boundary.  Order of several writes is free.
+core configuration copy applied at a restart              The crossing that the restart starts plays that copy on every
+                                                          link (sections 6.2 and 11).
 play_en falling while playing                             Playback stops at a crossing boundary and frames already read
                                                           are sent.
 BX_PRESET change while playing                            Used by the next restart and the next orbit check, so the next

@@ -1276,6 +1276,22 @@ sim-pair-cut-negative`` builds the bench on two bad write buses, one that cuts
 the pair and one that never clears its chip enables in reset, and passes only
 if reset_core fails on each.
 
+A second bench, ``offset_apply_tb`` in ``tests/offset_apply``, drives the
+same ports in one run, +test=offset_apply.  Every link plays, and a BX reset
+at slot 0 of the phase that the first one set ends every crossing, so that
+each crossing boundary is a restart that changes no phase and each new core
+copy is applied at a restart.  Nineteen writes of OFFSET_L and WINDOW_START,
+each started at its own slot of a crossing, change the copy.  Every frame of
+every lane must carry BX_PRESET and the phase restart flag and hold both
+halves of one row of its own link, the row of a copy in use.  Every link of a
+crossing must play the same copy, no crossing an older copy than the one
+before it, and every lane one frame per crossing, which TX_SENT, TX_DROP,
+SLIP_L and SYNC_COUNT must agree with.  The sign-off command counts this
+bench in its mutant and coverage checks, though not at a release, and ``make
+sim`` runs it.  ``make sim-offset-apply-negative`` builds it on a copy of the
+RTL whose first read after a restart takes link 0's new offset shifted right
+by one bit, and passes only if the run fails.
+
 The runs that keep tx_clk nominal and every lane at word delay 0 print the
 header latency figure, and the workload run prints the payload figure, as
 given in *sunlight-inj Interface*, section 8.3.  R8 is covered by the run

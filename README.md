@@ -35,8 +35,19 @@ FF ([runs/release-2.2.rst](runs/release-2.2.rst)). The bench that the
 sign-off command runs cuts a pair by a core reset in reset_core and
 accepts the row only whole old or whole new, and `make
 sim-pair-cut-negative` shows that reset_core fails on two bad write buses.
-The commits after 1cf1823 change documents, records and this README. RTL
-freeze of revision 3 is commit 7e72c5f; the pair mend is be5f50a.
+The commits after 1cf1823 change documents, records and this README, and
+add a second bench, offset_apply, in which every crossing boundary is a BX
+reset, so that each new core copy is applied at a restart (specification,
+section 13.1). They change no RTL, constraint or flow input, and the
+release run of 1cf1823 did not run that bench. With it, `signoff run
+--only lock,design,bench,mutants,coverage` of 955b11c on the top passed
+with the figures of the release run: mutants 93.3 / 90% with the same four
+survivors, coverage 99.1 / 98.0%. The sign-off command's bench check runs
+the main bench alone, and its coverage and mutant checks run both. `signoff
+run --only coverage,mutants` on a copy whose slot scheduler halves link 0's
+offset at a restart failed both checks on offset_apply, and `make
+sim-offset-apply-negative` builds that fault in CI. RTL freeze of revision
+3 is commit 7e72c5f; the pair mend is be5f50a.
 
 Release 2.1 (66f704d) met every target but missed its two clock aims.
 Releases 2.0 (1a5ab6e), 1.2 (cb4269b), 1.1 (f421dc1) and 1.0 (bb1d83a) are
@@ -86,13 +97,14 @@ command `signoff`. Only `signoff`'s SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, the bench on two bad write buses, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the lane flow through placement with its equivalence proof, the bench on two bad write buses and the second bench on a bad start offset, `signoff run --early` on both levels (the top's on its synthesized netlist, with the lanes timed by models written from the lane's placement at SS, TT and FF), and the floorplan checks with their negative cases |
 | `make signoff` | both levels to GDS and hand-off views, the sign-off command on the lane and on the top, then the project's own target scripts |
 | `make signoff-scripts-negative` | every own check on its bad inputs, each of which must fail |
 | `make release-views` | the hand-off views of both levels in `build/release`, with a manifest |
 | `make abstracts`, `make offset-table-update` | copy the built LEF and Liberty models to `views/` and write `doc/offsets.rst`, both of which sign-off and `make offset-table` compare |
 | `make sim`, `make sim-4state`, `make model` | every bench run in two- and four-state simulation; the Murphi models of the slot scheduler |
 | `make sim-pair-cut-negative` | the bench's reset_core on two bad write buses (`tests/cases/pair_cut`), each of which must fail |
+| `make sim-offset-apply-negative` | the second bench, offset_apply, on a slot scheduler that halves link 0's offset at a restart (`tests/cases/offset_apply`), which must fail |
 | `make sync-stages`, `make mtbf-deck` | synchronizer placement and MTBF; the circuit simulation behind the MTBF figures |
 
 A release is built from a clean checkout of its commit, with the locked
@@ -143,6 +155,10 @@ and make rebuilds every result in it from committed files.
   mode.
 * The sign-off IR report gives only the worst place per rail, so the drop at
   the core_clk entry's mux is not given apart.
+* The second bench applies core copies only at restarts that keep the slot
+  phase, with tag checking off, word delay 0 and no reloads, and during
+  playback it writes OFFSET_L and WINDOW_START alone. A crossing that mixes
+  copies after an offset write shows only on the link whose offset changed.
 * Only reset_core loads a row near a core reset, so only it exercises the
   strict row check. The scoreboard takes every load accepted within 100 ns
   before a core reset as possibly lost, and the edge at which a cut pair
