@@ -112,11 +112,13 @@ limits beside it, by `make signoff`, then `signoff run --release` on each
 level and `make release-views`. Release 2.2 builds from 1cf1823, 2.1 from
 66f704d, 2.0 from 1a5ab6e, 1.2 from cb4269b (its metal-only change of the 1.1 top is part
 of that commit's flow), 1.1 from f421dc1 and 1.0 from bb1d83a. `.ci/run`
-installs what CI uses and calls `make ci`. A rehearsal of e49cfee on a
-clean clone beside the locked limits, with an empty HOME, passed in 23.8
-minutes on an otherwise idle machine
-([runs/release-2.2.rst](runs/release-2.2.rst)). `build/` may be a link to a cache folder,
-and make rebuilds every result in it from committed files.
+installs what CI uses and calls `make ci`. A rehearsal of 955b11c on a
+clean clone beside the locked limits, with an empty HOME, passed in 22.7
+minutes, its first five minutes beside another function run of the top.
+Its top mutant check ran offset_apply, and sim-offset-apply-negative
+failed the bench on the bad start offset as it must. `build/` may be a
+link to a cache folder, and make rebuilds every result in it from
+committed files.
 
 ## Weaknesses
 
