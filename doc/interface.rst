@@ -614,7 +614,7 @@ The CTRL figure counts from the APB write's completion to slot 0 of the
 earliest crossing that can play the new value, with the first core_clk edge
 after the completion as edge 0.  The first crossing played starts there or
 at the next crossing boundary, up to 27 edges later.  The figure takes the
-larger value when the write ends less than 0.25 ns ahead of a core_clk edge.
+larger value when the write ends less than 0.20 ns ahead of a core_clk edge.
 The STATUS figure counts pclk edges from the rise of
 core_rst_n, the first pclk edge after the rise being edge 1, to the setup
 edge of the first read of STATUS that returns bit 0 set, with the core_clk
@@ -622,7 +622,7 @@ edge at which the core loads 0.10 to 0.80 ns after edge 1.  The transmit
 figure counts from the first core_clk edge after tx_clkN edge r to the access
 edge of the second-half read of the first frame that lane N sends after
 tx_rstN_n.  It is the least count over the slot phases, and takes the
-smaller value when that core_clk edge lies 0.60 to 0.82 ns after tx_clkN
+smaller value when that core_clk edge lies more than 0.54 ns after tx_clkN
 edge r.  The header latency, the transmit
 start rule and every tx_clk and pclk figure are the same in all three
 revisions.
